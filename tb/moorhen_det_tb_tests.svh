@@ -403,6 +403,7 @@ task automatic run_rst_core();
   int          count;
   int          short_record;
   int          long_record;
+  int          noisy;
   int          id;
   longint      reset_edge;
   longint      start;
@@ -467,6 +468,21 @@ task automatic run_rst_core();
   send_record(lane, short_record, 1, id);
   wait_drained();
   check_core_registers(1, "after a sector start right after a core reset");
+
+  // A core reset after one to six one-window sectors, so that the window queue
+  // is left at each position, and then a noisy sector that needs its
+  // boundaries and its own window RAMs
+  noisy = noisiest_record(first, count, 2 * WINDOW_STEPS);
+  if (noisy < 0) fail("short.mem has no sector of two windows or more");
+  else for (int sectors = 1; sectors <= 6; sectors++) begin
+    core_reset_pulse(8);
+    for (int i = 0; i < sectors; i++) send_record(lane, short_record, 8, id);
+    wait_drained();
+    core_reset_pulse(8);
+    send_record(lane, noisy, 8, id);
+    wait_drained();
+    check_core_registers(1, $sformatf("after a core reset that followed %0d sectors", sectors));
+  end
 
   // STATUS and the counters during a longer reset, with an error and a count pending
   push_legal_gap(lane, 1);
@@ -682,7 +698,10 @@ task automatic run_rst_axi();
     check_core_registers(1, $sformatf("after s_axi_aresetn %0d edges into a noisy sector", decode_offsets[i]));
   end
 
-  // Writes whose bvalid edge meets s_axi_aresetn
+  // Writes whose bvalid edge meets s_axi_aresetn. A complete W1C of the same
+  // bit goes first, because a cut write that acted with the mask of an older
+  // W1C would otherwise clear nothing that is set.
+  clear_sticky(ERR_NOSTART);
   push_legal_gap(lane, 1);
   push_lone_step(lane);
   push_quiet(lane, 2);
