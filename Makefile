@@ -29,7 +29,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/pin_order.txt $(addprefix flow/scripts/, 
 PLACE_INPUTS = flow/scripts/post_global_place.tcl flow/scripts/scan_stitch.tcl
 DETAIL_PLACE_INPUTS = flow/scripts/post_detail_place.tcl
 
-.PHONY: synth floorplan place ci-flow ci-checks early check-floorplan check-constraints \
+.PHONY: synth floorplan place cts route finish clock-report handoff signoff own-checks slvt idle-power xprop ci-flow ci-checks early check-floorplan check-constraints \
 	check-placement ir channel timing die-size clean-synth
 
 # True when the result is missing or older than any of the inputs
@@ -51,6 +51,78 @@ place: floorplan
 	if $(call stale,$(RESULTS)/3_5_place_dp.odb,$(DETAIL_PLACE_INPUTS)); then \
 	  rm -f $(RESULTS)/3_5_place_dp.odb $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc; fi
 	$(ORFS) place
+
+# Own clock tree, then the flow's timing repair. The flow takes 4_1_cts.odb
+# as its clock tree result and routes from there.
+CTS_INPUTS = flow/scripts/clock_tree.tcl flow/scripts/clock_tree_util.tcl flow/scripts/post_cts.tcl
+
+cts: place
+	if $(call stale,$(RESULTS)/4_1_cts.odb,$(RESULTS)/3_place.odb $(CTS_INPUTS)); then \
+	  rm -f $(RESULTS)/4_*; \
+	  $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_tree.tcl RUN_LOG_NAME_STEM=4_1_cts run; \
+	  test -e $(RESULTS)/4_1_cts.odb; fi
+	$(ORFS) $(RESULTS)/4_cts.odb
+
+# Routing, fill, the final database and GDS
+route: cts
+	$(ORFS) route
+
+finish: route
+	$(ORFS) finish
+
+# Own insertion delay and skew report, one corner a session. SPEF empty
+# means placement parasitics.
+CLOCK_CORNERS = slow typical fast
+SPEF ?=
+
+clock-report:
+	status=0; for corner in $(CLOCK_CORNERS); do \
+	  rm -f $(REPORTS)/clock_tree_$$corner.rpt; \
+	  $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$corner \
+	    MOORHEN_ODB=$(ODB) MOORHEN_SPEF=$(SPEF) MOORHEN_CORNER=$$corner run >/dev/null; \
+	  cat $(REPORTS)/clock_tree_$$corner.rpt || status=1; \
+	  grep -q "^Result: PASS" $(REPORTS)/clock_tree_$$corner.rpt || status=1; \
+	done; exit $$status
+
+# Hand-off views of the routed block
+HANDOFF = $(CURDIR)/build/handoff
+
+handoff: finish liberty
+	mkdir -p $(HANDOFF)
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/write_lef.tcl RUN_LOG_NAME_STEM=write_lef \
+		MOORHEN_ODB=$(RESULTS)/6_final.odb MOORHEN_LEF=$(HANDOFF)/moorhen_det.lef run
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/moorhen_det.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/moorhen_det.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/moorhen_det.spef
+	cp constraints/moorhen_det_func.sdc constraints/moorhen_det_common.sdc $(HANDOFF)/
+	cp $(VIEWS)/moorhen_det_ss.lib $(VIEWS)/moorhen_det_tt.lib $(VIEWS)/moorhen_det_ff.lib $(HANDOFF)/
+	ls -l $(HANDOFF)
+
+# The whole sign-off: the flow to GDS, the command in every mode and corner,
+# then the project's own scripts on the routed block
+SIGNOFF_FULL = $(CURDIR)/build/signoff_full
+
+signoff: finish
+	signoff run signoff/moorhen_det.toml -j $(NUM_CORES) --out $(SIGNOFF_FULL) || true
+	$(MAKE) --no-print-directory own-checks
+
+own-checks:
+	status=0; \
+	for target in clock-report check-scan scan-sim handoff check-liberty pair-timing \
+	    check-floorplan slvt idle-power xprop; do \
+	  $(MAKE) --no-print-directory $$target ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef \
+	    || { echo "own check $$target failed"; status=1; }; \
+	done; exit $$status
+
+# The project's checks of checks/README.rst, on a given database
+slvt:
+	openroad -no_splash -python -exit checks/slvt_share.py $(ODB)
+
+idle-power:
+	checks/idle_power.sh $(ODB)
+
+xprop:
+	checks/reset_xprop.sh
 
 # CI stops after global placement, where the checks have all they need. It
 # places without the timing and routability passes, which take most of the
@@ -136,3 +208,5 @@ early-ci:
 	$(MAKE) --no-print-directory ci-flow NUM_CORES=$(CI_CORES)
 	signoff run signoff/moorhen_det.toml --early $(WORK_HOME)/results/asap7/moorhen_det/ci/3_3_place_gp.odb \
 		-j $(CI_CORES) --out build/signoff_ci_early
+
+include mk/scan.mk

@@ -1,0 +1,123 @@
+# Insertion delay and skew at one corner, every register and SRAM clock pin
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(MOORHEN_FLOW)/scripts/clock_tree_util.tcl
+
+set corner $::env(MOORHEN_CORNER)
+set tags {slow SS typical TT fast FF}
+if {![dict exists $tags $corner]} {
+  error "unknown corner $corner"
+}
+set tag [dict get $tags $corner]
+
+# Liberty of this corner only
+# Each tool session holds one corner, so that no view mixes two.
+foreach lib $::env(SLOW_LIB_FILES) {
+  set name [file tail $lib]
+  if {[string match fakeram7_* $name]} {
+    read_liberty $lib
+    continue
+  }
+  if {![regexp {^(.*_)SS(_nldm_).*$} $name all head middle]} {
+    error "unexpected Liberty name $name"
+  }
+  set matches [lsort [glob -nocomplain [file dirname $lib]/${head}${tag}${middle}*.lib*]]
+  if {[llength $matches] == 0} {
+    error "no $tag view for $name"
+  }
+  read_liberty [lindex $matches end]
+}
+
+read_db $::env(MOORHEN_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(MOORHEN_ROOT)/constraints/moorhen_det_func.sdc
+set_propagated_clock [all_clocks]
+
+if {[info exists ::env(MOORHEN_SPEF)] && $::env(MOORHEN_SPEF) ne ""} {
+  read_spef $::env(MOORHEN_SPEF)
+  set parasitics "extracted ([file tail $::env(MOORHEN_SPEF)])"
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
+
+# Sinks
+set sinks [clock_sinks]
+set srams 0
+foreach pin $sinks {
+  if {[string match fakeram7_* [[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName]]} {
+    incr srams
+  }
+}
+set sram_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match fakeram7_* [[$inst getMaster] getName]]} {
+    incr sram_count
+  }
+}
+if {$srams != $sram_count || $sram_count == 0} {
+  error "$srams of $sram_count SRAM clock pins found among the sinks"
+}
+
+# Arrivals, rising edge, latest path at this corner
+set report $::env(REPORTS_DIR)/clock_tree_${corner}.rpt
+set out [open $report w]
+puts $out "Clock tree at $corner ($tag), $parasitics, [file tail $::env(MOORHEN_ODB)]"
+puts $out [format "%-6s %6s %9s %9s %9s %9s" clock sinks min_ps mean_ps max_ps spread_ps]
+set all_min 1e9
+set all_max -1e9
+set unclocked 0
+foreach clock {clk aclk} {
+  set pins [pins_of_clock $sinks $clock]
+  set low 1e9
+  set high -1e9
+  set sum 0.0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival < -1e6 || $arrival > 1e6} {
+      incr unclocked
+      continue
+    }
+    set low [expr {min($low, $arrival)}]
+    set high [expr {max($high, $arrival)}]
+    set sum [expr {$sum + $arrival}]
+  }
+  if {[llength $pins] == 0} {
+    error "no sinks on $clock"
+  }
+  puts $out [format "%-6s %6d %9.1f %9.1f %9.1f %9.1f" $clock [llength $pins] $low \
+    [expr {$sum / [llength $pins]}] $high [expr {$high - $low}]]
+  set all_min [expr {min($all_min, $low)}]
+  set all_max [expr {max($all_max, $high)}]
+}
+set counted [llength [concat [pins_of_clock $sinks clk] [pins_of_clock $sinks aclk]]]
+if {$counted != [llength $sinks]} {
+  error "[expr {[llength $sinks] - $counted}] sinks on neither clock"
+}
+if {$unclocked > 0} {
+  error "$unclocked sinks without a clock arrival"
+}
+
+# Limits and targets of the architecture
+set insertion $all_max
+set skew [expr {$all_max - $all_min}]
+set verdict PASS
+foreach {name value limit goal} [list insertion $insertion 350 300 skew $skew 80 60] {
+  set state "meets target $goal ps"
+  if {$value > $limit} {
+    set state "FAILS limit $limit ps"
+    set verdict FAIL
+  } elseif {$value > $goal} {
+    set state "over target $goal ps, within limit $limit ps"
+  }
+  puts $out [format "%-9s %7.1f ps  %s" $name $value $state]
+}
+puts $out "Result: $verdict, $srams SRAM clock pins counted"
+close $out
+
+puts [exec cat $report]
+if {$verdict ne "PASS"} {
+  exit 1
+}
