@@ -209,4 +209,5 @@ early-ci:
 	signoff run signoff/moorhen_det.toml --early $(WORK_HOME)/results/asap7/moorhen_det/ci/3_3_place_gp.odb \
 		-j $(CI_CORES) --out build/signoff_ci_early
 
+include mk/views.mk
 include mk/scan.mk
