@@ -67,3 +67,6 @@ export TNS_END_PERCENT = 100
 # Clock tree, for when the flow goes past placement
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/pre_final_report.tcl

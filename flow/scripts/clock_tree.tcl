@@ -63,7 +63,7 @@ foreach pin [get_pins -of_objects [get_nets [$trunk_net getName]]] {
   }
 }
 insert_buffer -buffer_cell $trunk_cell -net [$trunk_net getName] -load_pins $free_loads \
-  -location [list $centre_x [expr {$centre_y - 2.16}]] -buffer_name clk_free_pad -net_name clk_free
+  -location [list $centre_x [expr {$centre_y - 2.16}]] -buffer_name clk_free_pad -net_name clk_free_net
 set free_net [[sta::sta_to_db_pin [lindex $free_loads 0]] getNet]
 
 # Gates on the free branch get a tree of their own from the trunk end. As
@@ -77,7 +77,7 @@ foreach pin [get_pins -of_objects [get_nets [$free_net getName]]] {
   }
 }
 insert_buffer -buffer_cell $trunk_cell -net [$free_net getName] -load_pins $gate_loads \
-  -location [list $centre_x [expr {$centre_y - 4.32}]] -buffer_name clk_gates_pad -net_name clk_gates
+  -location [list $centre_x [expr {$centre_y - 4.32}]] -buffer_name clk_gates_pad -net_name clk_gates_net
 set gate_net [[sta::sta_to_db_pin [lindex $gate_loads 0]] getNet]
 set gate_driver [[net_driver $gate_net] getInst]
 [$gate_driver findITerm A] connect $trunk_net

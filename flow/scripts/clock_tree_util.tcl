@@ -111,7 +111,7 @@ proc build_trunk {port cell to_x to_y stages} {
     set x [expr {$pin_x + ($to_x - $pin_x) * $stage / $stages}]
     set y [expr {$pin_y + ($to_y - $pin_y) * $stage / $stages}]
     insert_buffer -buffer_cell $cell -net [$net getName] -location [list $x $y] \
-      -buffer_name ${port}_trunk_$stage -net_name ${port}_trunk_$stage
+      -buffer_name ${port}_trunk_$stage -net_name ${port}_trunk_${stage}_net
     set net [$probe getNet]
   }
   utl::info FLW 963 "Trunk of $port: $stages stages of $cell to ([format %.2f $to_x], [format %.2f $to_y]), end net [$net getName]"
@@ -238,7 +238,7 @@ proc pad_roots {tree tops target cell} {
     for {set stage 1} {$stage <= $stages} {incr stage} {
       insert_buffer -buffer_cell $cell -net $name \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 0.27 * $stage}]] \
-        -buffer_name clk_pad -net_name clk_pad
+        -buffer_name clk_pad -net_name clk_pad_net
     }
     incr total $stages
     foreach child [dict get $tree $name children] {
@@ -277,10 +277,10 @@ proc balance_leaves {target tolerance} {
     for {set stage 1} {$stage <= $stages} {incr stage} {
       if {$count == 1} {
         insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
-          -buffer_name clk_trim -net_name clk_trim
+          -buffer_name clk_trim -net_name clk_trim_net
       } else {
         insert_buffer -buffer_cell $cell -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
-          -location $location -buffer_name clk_trim -net_name clk_trim
+          -location $location -buffer_name clk_trim -net_name clk_trim_net
       }
       incr inserted
     }
