@@ -100,6 +100,60 @@ if {$unclocked > 0} {
   error "$unclocked sinks without a clock arrival"
 }
 
+# Registers on the paths between the two clocks, found from the aclk side
+proc clock_pin_of {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL"} {
+    return ""
+  }
+  set inst [$iterm getInst]
+  foreach name {CLK clk} {
+    if {[$inst findITerm $name] ne "NULL"} {
+      return [get_pins [get_full_name [get_cells -of_objects $pin]]/$name]
+    }
+  }
+  return ""
+}
+
+set to_clk [dict create]
+set from_clk [dict create]
+set aclk_launch [dict create]
+set aclk_capture [dict create]
+foreach aclk_pin [pins_of_clock $sinks aclk] {
+  set cell [get_cells -of_objects $aclk_pin]
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    foreach end [get_fanout -from $pin -endpoints_only -flat] {
+      set clock_pin [clock_pin_of $end]
+      if {$clock_pin ne "" && [sink_clock $clock_pin] eq "clk"} {
+        dict set to_clk [get_full_name $clock_pin] [get_property $clock_pin arrival_max_rise]
+        dict set aclk_launch [get_full_name $aclk_pin] [get_property $aclk_pin arrival_max_rise]
+      }
+    }
+  }
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {$pin eq $aclk_pin} {
+      continue
+    }
+    foreach start [get_fanin -to $pin -startpoints_only -flat] {
+      set clock_pin [clock_pin_of $start]
+      if {$clock_pin ne "" && [sink_clock $clock_pin] eq "clk"} {
+        dict set from_clk [get_full_name $clock_pin] [get_property $clock_pin arrival_max_rise]
+        dict set aclk_capture [get_full_name $aclk_pin] [get_property $aclk_pin arrival_max_rise]
+      }
+    }
+  }
+}
+proc dict_mean {values} {
+  if {[dict size $values] == 0} {
+    error "no registers on the paths between the clocks"
+  }
+  return [expr {[tcl::mathop::+ {*}[dict values $values]] / [dict size $values]}]
+}
+puts $out [format "aclk to clk: %d aclk registers launch at %.1f ps, %d clk registers capture at %.1f ps" \
+  [dict size $aclk_launch] [dict_mean $aclk_launch] [dict size $to_clk] [dict_mean $to_clk]]
+puts $out [format "clk to aclk: %d clk registers launch at %.1f ps, %d aclk registers capture at %.1f ps" \
+  [dict size $from_clk] [dict_mean $from_clk] [dict size $aclk_capture] [dict_mean $aclk_capture]]
+
 # Limits and targets of the architecture
 set insertion $all_max
 set skew [expr {$all_max - $all_min}]
