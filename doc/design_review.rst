@@ -125,8 +125,8 @@ argument, and model tests by their pytest name in ``tests/test_model.py``.
      - Alpha RAMs in R180 and MX with their clock pins at the bottom, a
        placed trunk to the die centre, unit gates at its end, ungated
        branches padded by the gate's delay. Target 300 ps.
-     - Insertion delay and skew script after the clock tree at every corner,
-       and the sign-off clock check.
+     - ``make clock-report`` (``clock_report.tcl``) after the clock tree at
+       SS, TT and FF, flow run 08, and the sign-off clock check.
    * - 12
      - The ``aclk`` sinks sat near their root while the ``clk`` crossing
        registers sat at about 300 ps, so about 60 paths between the clocks
@@ -134,8 +134,8 @@ argument, and model tests by their pytest name in ``tests/test_model.py``.
      - Medium
      - The ``aclk`` tree is built to the ``clk`` tree's insertion delay at
        the crossing registers.
-     - Script reporting both trees' latency at the crossing registers, and
-       sign-off hold at FF.
+     - ``make clock-report``, which gives the mean latency of the launching
+       and capturing registers in each direction, and sign-off hold at FF.
    * - 13
      - The plan built each track's table from its own track's bits and added
        the two, so every state metric was A0(s0) + A1(s1) and the 16-state
