@@ -34,3 +34,30 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched in the layout; the RTL declares the scan ports with scan_out tied low"
+
+# Supply feed for the drop check: a bump every 50 um on each rail, VSS offset
+# by half a pitch, each feeding the M9 strap beneath it over the 16 um of its
+# pad (three points 6 um apart). The sites are those of ir_estimate.tcl.
+[power]
+sources.VDD = [
+  ["M9", 6.080, 19.000], ["M9", 6.080, 25.000], ["M9", 6.080, 31.000], ["M9", 6.080, 69.000],
+  ["M9", 6.080, 75.000], ["M9", 6.080, 81.000], ["M9", 6.080, 119.000], ["M9", 6.080, 125.000],
+  ["M9", 6.080, 131.000], ["M9", 6.080, 169.000], ["M9", 6.080, 175.000], ["M9", 6.080, 181.000],
+  ["M9", 54.080, 19.000], ["M9", 54.080, 25.000], ["M9", 54.080, 31.000], ["M9", 54.080, 69.000],
+  ["M9", 54.080, 75.000], ["M9", 54.080, 81.000], ["M9", 54.080, 119.000], ["M9", 54.080, 125.000],
+  ["M9", 54.080, 131.000], ["M9", 54.080, 169.000], ["M9", 54.080, 175.000], ["M9", 54.080, 181.000],
+  ["M9", 102.080, 19.000], ["M9", 102.080, 25.000], ["M9", 102.080, 31.000], ["M9", 102.080, 69.000],
+  ["M9", 102.080, 75.000], ["M9", 102.080, 81.000], ["M9", 102.080, 119.000], ["M9", 102.080, 125.000],
+  ["M9", 102.080, 131.000], ["M9", 102.080, 169.000], ["M9", 102.080, 175.000], ["M9", 102.080, 181.000],
+]
+sources.VSS = [
+  ["M9", 26.080, 44.000], ["M9", 26.080, 50.000], ["M9", 26.080, 56.000], ["M9", 26.080, 94.000],
+  ["M9", 26.080, 100.000], ["M9", 26.080, 106.000], ["M9", 26.080, 144.000], ["M9", 26.080, 150.000],
+  ["M9", 26.080, 156.000], ["M9", 26.080, 194.000], ["M9", 26.080, 200.000], ["M9", 82.080, 44.000],
+  ["M9", 82.080, 50.000], ["M9", 82.080, 56.000], ["M9", 82.080, 94.000], ["M9", 82.080, 100.000],
+  ["M9", 82.080, 106.000], ["M9", 82.080, 144.000], ["M9", 82.080, 150.000], ["M9", 82.080, 156.000],
+  ["M9", 82.080, 194.000], ["M9", 82.080, 200.000], ["M9", 130.080, 44.000], ["M9", 130.080, 50.000],
+  ["M9", 130.080, 56.000], ["M9", 130.080, 94.000], ["M9", 130.080, 100.000], ["M9", 130.080, 106.000],
+  ["M9", 130.080, 144.000], ["M9", 130.080, 150.000], ["M9", 130.080, 156.000], ["M9", 130.080, 194.000],
+  ["M9", 130.080, 200.000],
+]
