@@ -29,7 +29,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/pin_order.txt $(addprefix flow/scripts/, 
 PLACE_INPUTS = flow/scripts/post_global_place.tcl flow/scripts/scan_stitch.tcl
 DETAIL_PLACE_INPUTS = flow/scripts/post_detail_place.tcl
 
-.PHONY: synth floorplan place cts route finish clock-report handoff signoff own-checks slvt idle-power xprop ci-flow ci-checks early check-floorplan check-constraints \
+.PHONY: synth floorplan place cts route finish clock-report eco picture handoff signoff own-checks slvt idle-power xprop ci-flow ci-checks early check-floorplan check-constraints \
 	check-placement ir channel timing die-size clean-synth
 
 # True when the result is missing or older than any of the inputs
@@ -83,6 +83,26 @@ clock-report:
 	  cat $(REPORTS)/clock_tree_$$corner.rpt || status=1; \
 	  grep -q "^Result: PASS" $(REPORTS)/clock_tree_$$corner.rpt || status=1; \
 	done; exit $$status
+
+# ECO on the routed block: repair with extracted parasitics, incremental
+# route and fill, then the final report and GDS of the variant "eco"
+ECO_RESULTS = $(WORK_HOME)/results/asap7/moorhen_det/eco
+ECO_HOLD_MARGIN ?= 5
+
+eco: finish
+	if $(call stale,$(ECO_RESULTS)/6_1_fill.odb,$(RESULTS)/6_1_fill.odb flow/scripts/eco_repair.tcl); then \
+	  rm -rf $(ECO_RESULTS); \
+	  $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair \
+	    MOORHEN_ECO_SOURCE=$(RESULTS)/6_1_fill.odb MOORHEN_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) run; \
+	  test -e $(ECO_RESULTS)/6_1_fill.odb; fi
+	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+
+# Picture of the routed block for the README
+picture:
+	QT_QPA_PLATFORM=offscreen $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_picture.tcl \
+		RUN_LOG_NAME_STEM=layout_picture MOORHEN_ODB=$(RESULTS)/6_final.odb \
+		MOORHEN_PICTURE=$(CURDIR)/build/routed.png OR_ARGS=-gui run
+	test -s build/routed.png
 
 # Hand-off views of the routed block
 HANDOFF = $(CURDIR)/build/handoff

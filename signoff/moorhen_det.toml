@@ -61,3 +61,15 @@ sources.VSS = [
   ["M9", 130.080, 144.000], ["M9", 130.080, 150.000], ["M9", 130.080, 156.000], ["M9", 130.080, 194.000],
   ["M9", 130.080, 200.000],
 ]
+
+# The slave answers only OKAY (0) or SLVERR (2), so bit 0 of each response is 0.
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "AXI responses are OKAY or SLVERR only, whose low bit is 0 (Moorhen-DET interface, Ports)"
+
+# Registers are 32-bit words, so address bits 1:0 are ignored.
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the register map is word-addressed and address bits 1:0 are ignored (Moorhen-DET interface, Registers)"
