@@ -89,7 +89,8 @@ clock-report:
 ECO_RESULTS = $(WORK_HOME)/results/asap7/moorhen_det/eco
 ECO_HOLD_MARGIN ?= 5
 
-eco: finish
+eco:
+	test -e $(RESULTS)/6_1_fill.odb || { echo "eco: no routed block, run make finish first"; exit 1; }
 	if $(call stale,$(ECO_RESULTS)/6_1_fill.odb,$(RESULTS)/6_1_fill.odb flow/scripts/eco_repair.tcl); then \
 	  rm -rf $(ECO_RESULTS); \
 	  $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair \
@@ -100,37 +101,42 @@ eco: finish
 # Picture of the routed block for the README
 picture:
 	QT_QPA_PLATFORM=offscreen $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_picture.tcl \
-		RUN_LOG_NAME_STEM=layout_picture MOORHEN_ODB=$(RESULTS)/6_final.odb \
+		RUN_LOG_NAME_STEM=layout_picture MOORHEN_ODB=$(ODB) \
 		MOORHEN_PICTURE=$(CURDIR)/build/routed.png OR_ARGS=-gui run
 	test -s build/routed.png
 
-# Hand-off views of the routed block
+# Hand-off views of the final block, the ECO's
+FINAL = $(ECO_RESULTS)
 HANDOFF = $(CURDIR)/build/handoff
 
-handoff: finish liberty
+handoff:
+	$(MAKE) --no-print-directory liberty ODB=$(FINAL)/6_final.odb SPEF=$(FINAL)/6_final.spef
 	mkdir -p $(HANDOFF)
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/write_lef.tcl RUN_LOG_NAME_STEM=write_lef \
-		MOORHEN_ODB=$(RESULTS)/6_final.odb MOORHEN_LEF=$(HANDOFF)/moorhen_det.lef run
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/moorhen_det.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/moorhen_det.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/moorhen_det.spef
+		MOORHEN_ODB=$(FINAL)/6_final.odb MOORHEN_LEF=$(HANDOFF)/moorhen_det.lef run
+	test -s $(HANDOFF)/moorhen_det.lef
+	cp $(FINAL)/6_final.gds $(HANDOFF)/moorhen_det.gds
+	cp $(FINAL)/6_final.v $(HANDOFF)/moorhen_det.v
+	cp $(FINAL)/6_final.spef $(HANDOFF)/moorhen_det.spef
 	cp constraints/moorhen_det_func.sdc constraints/moorhen_det_common.sdc $(HANDOFF)/
 	cp $(VIEWS)/moorhen_det_ss.lib $(VIEWS)/moorhen_det_tt.lib $(VIEWS)/moorhen_det_ff.lib $(HANDOFF)/
 	ls -l $(HANDOFF)
 
-# The whole sign-off: the flow to GDS, the command in every mode and corner,
-# then the project's own scripts on the routed block
+# The whole sign-off: the flow to GDS and its ECO, the command in every mode
+# and corner, then the project's own scripts on the final block
 SIGNOFF_FULL = $(CURDIR)/build/signoff_full
 
-signoff: finish
+signoff:
+	$(MAKE) --no-print-directory finish
+	$(MAKE) --no-print-directory eco
 	signoff run signoff/moorhen_det.toml -j $(NUM_CORES) --out $(SIGNOFF_FULL) || true
 	$(MAKE) --no-print-directory own-checks
 
 own-checks:
 	status=0; \
 	for target in clock-report check-scan scan-sim handoff check-liberty pair-timing \
-	    check-floorplan slvt idle-power xprop; do \
-	  $(MAKE) --no-print-directory $$target ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef \
+	    check-floorplan slvt idle-power xprop picture; do \
+	  $(MAKE) --no-print-directory $$target ODB=$(FINAL)/6_final.odb SPEF=$(FINAL)/6_final.spef \
 	    || { echo "own check $$target failed"; status=1; }; \
 	done; exit $$status
 

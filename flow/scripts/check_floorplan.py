@@ -112,8 +112,13 @@ check(synthesized > 0, f"no standard cell area in {stat}")
 planned = (synthesized + tap_area + macro_area) / core_area
 check(abs(planned - UTILIZATION) <= UTILIZATION_TOLERANCE,
       f"utilization from synthesis {100 * planned:.1f}%, planned {100 * UTILIZATION:.0f}%")
+# Fill and decap cells of a routed database are not logic
+def is_fill(master):
+    return master.getType() == "CORE_SPACER" or master.getName().startswith(("FILLER", "DECAP"))
+
+
 placed_area = sum(um(i.getMaster().getWidth()) * um(i.getMaster().getHeight())
-                  for i in block.getInsts() if not i.getMaster().isBlock())
+                  for i in block.getInsts() if not i.getMaster().isBlock() and not is_fill(i.getMaster()))
 placed = (placed_area + macro_area) / core_area
 check(placed <= PLACED_UTILIZATION_MAX, f"utilization in the database {100 * placed:.1f}%")
 

@@ -11,14 +11,13 @@ if {![gui::enabled]} {
   error "the picture needs the GUI (OR_ARGS=-gui)"
 }
 
-# Cells, signal routing up to M7 and the clock nets, no supply straps
+# Clock routing, clock tree cells, registers and SRAMs
 gui::set_display_controls "*" visible false
-gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Layers/M8" visible false
-gui::set_display_controls "Layers/M9" visible false
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Nets/Clock" visible true
+gui::set_display_controls "Instances/StdCells/Clock tree/*" visible true
+gui::set_display_controls "Instances/StdCells/Sequential" visible true
+gui::set_display_controls "Instances/Macro" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 save_image -area $die_area -resolution 0.3 $::env(MOORHEN_PICTURE)
