@@ -105,8 +105,9 @@ picture:
 		MOORHEN_PICTURE=$(CURDIR)/build/routed.png OR_ARGS=-gui run
 	test -s build/routed.png
 
-# Hand-off views of the final block, the ECO's
-FINAL = $(ECO_RESULTS)
+# Hand-off views of the final block. The ECO's detailed route does not yet
+# converge (run 09), so the final block is the flow's own.
+FINAL = $(RESULTS)
 HANDOFF = $(CURDIR)/build/handoff
 
 handoff:
@@ -122,13 +123,12 @@ handoff:
 	cp $(VIEWS)/moorhen_det_ss.lib $(VIEWS)/moorhen_det_tt.lib $(VIEWS)/moorhen_det_ff.lib $(HANDOFF)/
 	ls -l $(HANDOFF)
 
-# The whole sign-off: the flow to GDS and its ECO, the command in every mode
-# and corner, then the project's own scripts on the final block
+# The whole sign-off: the flow to GDS, the command in every mode and corner,
+# then the project's own scripts on the final block
 SIGNOFF_FULL = $(CURDIR)/build/signoff_full
 
 signoff:
 	$(MAKE) --no-print-directory finish
-	$(MAKE) --no-print-directory eco
 	signoff run signoff/moorhen_det.toml -j $(NUM_CORES) --out $(SIGNOFF_FULL) || true
 	$(MAKE) --no-print-directory own-checks
 
