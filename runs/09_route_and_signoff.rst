@@ -61,3 +61,27 @@ limits, SS and TT over the targets); scan chain trace and the shift
 simulation of all eight chains passed; SLVT 22.7%; floorplan check passed
 after it stopped counting fill (56.3%); the four-state reset simulation
 passed; ``check-liberty`` failed on ``scan_out`` as above.
+
+The ECO
+-------
+
+``make eco`` ran ``eco_repair.tcl`` on ``6_1_fill.odb`` at ten threads. With
+both corners loaded and the block's own extraction it read -3.1 ps of setup
+and -17.2 ps of hold (sign-off, one corner a session, read -1.6 and -5.9).
+It added ten port buffers, split the four wide leaves over twelve drivers,
+resized two cells for setup and added 84 hold buffers, and then destroyed
+the wires of the 246 nets on new or moved cells. The incremental global
+route was accepted, but the detailed route then routed the whole block
+again on top of the old wires:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 30% with 951011 violations.
+       elapsed time = 00:08:33, memory = 31694.57 (MB).
+
+We stopped it there. A first attempt before it had also buffered the
+unread address inputs and the tied response outputs, which switch nothing,
+and was stopped too. The next attempt should keep the routed wires as they
+are (the guides of the untouched nets, or a DEF-based patch of only the
+changed nets), or make the same edits before the first detailed route.

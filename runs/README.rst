@@ -2,10 +2,11 @@ Moorhen-DET flow runs
 =====================
 
 These are the runs of the physical flow that decided something. Timing is
-at the slow corner (SS, 0.63 V, 100 C) with ideal clocks, placement
-parasitics, 5% derates and 28 ps of setup uncertainty, and hold at the fast
-corner. Nothing has been routed yet, so no DRC count exists, and overflow is
-that of a trial global route on the placed database.
+at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 28 ps of setup
+uncertainty. Up to run 07 clocks are ideal, parasitics are placement
+estimates and hold is at the fast corner. Run 09 gives the figures of the
+whole ``signoff`` run: extracted parasitics, propagated clocks, and the
+worst hold of SS and FF. Overflow is that of global routing.
 
 ===================================== =================== ========== ========== ========== ======== ===== ============
 Run                                   Stage reached       WNS (ps)   TNS (ps)   Hold (ps)  Overflow DRC   Cell area
@@ -19,9 +20,13 @@ Run                                   Stage reached       WNS (ps)   TNS (ps)   
 05 Alpha channel, revision 3          trial global route  +2.0       0          -11.9      0        n/a   10,654 um2
 06 CI target and check faults         global placement    n/a        n/a        n/a        n/a      n/a   n/a
 07 Stock clock tree                   global route        -229       -51,000    n/a        0        n/a   n/a
+08 Own clock tree                     clock tree repair   -22 [2]_   n/a        +9.8       n/a      n/a   n/a
+09 Routing, first whole sign-off      GDS, sign-off       -1.6       -1.7       -5.9       0        0     11,154 um2
+09 ECO on the routed block            detailed route      n/a        n/a        n/a        n/a      n/a   stopped
 ===================================== =================== ========== ========== ========== ======== ===== ============
 
 .. [1] Without wires, before placement.
+.. [2] Flow SDC with ``scan_en`` free; all of it on clock gate test enables.
 
 Run 02 failed in detailed placement (DPL-0033) and led to soft blockages.
 Run 03 ended at a drop of 1.96% on VDD and 2.42% on VSS at the slow corner,

@@ -11,10 +11,11 @@ two-dimensional pattern-dependent noise prediction, four contexts per track
 SRAMs (four 64x28 window RAMs, two 64x256 alpha RAMs, one 256x32 predictor
 RAM).
 
-![Placed layout](doc/images/placed.png)
+![Clock routing](doc/images/routed_clock.png)
 
-Placed cells of flow run 04 (`make channel`, scaled down): alpha RAMs in the
-north corners, window RAMs on the west edge, predictor RAM in the south-east.
+Clock nets, clock tree cells, registers and SRAMs of the routed block of
+flow run 09 (`make picture`, 0.3 um a pixel): alpha RAMs in the north
+corners, window RAMs on the west edge, predictor RAM in the south-east.
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review of the plan is `doc/design_review.rst`, and
@@ -23,33 +24,44 @@ the integration notes are `doc/integration.rst`.
 ## Status
 
 The design is **not signed off**. The RTL is complete at full size and
-passes its testbench bit-exactly against the reference model. The layout has
-been taken through placement; clock tree, routing and the full sign-off run
-are open.
+passes its testbench bit-exactly against the reference model. The block has
+been taken to GDS with its own clock tree and through the whole `signoff`
+run in both modes at SS, TT and FF. What still fails is listed in
+`signoff/pending`.
 
-The figures below come from the commits named in the last column. The
-placement figures are those of flow run 04, revision 3 (`runs/04_placement.rst`),
-on the RTL of commit 9281cae, the latest. The idle power figure was taken on
-the placement of the revision before (RTL of commit 4c906c5), which differs
-only by the reset of two AXI response registers.
+The outline that the RTL freeze will fix is a die of 136.080 x 204.120 um
+(27,777 um2, aspect 1.5), a core of 133.920 x 199.800 um, and 56.3%
+utilization of the core by cells, taps and SRAMs after routing.
 
-| Target | Specification | Measured | Run and commit |
+The figures below come from flow runs 08 and 09 on the RTL of commit
+9281cae (the latest RTL), with the clock tree script of commit 9f59d6c, and
+from the whole `signoff` run on that routed block (`build/signoff_full`,
+configuration of commit 77bc30f). Own-script figures name their script.
+Report excerpts are in `runs/09_route_and_signoff.rst`.
+
+| Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Throughput | 2 bits per cycle, 2.12 Gb/s | 2.000 bits per cycle, 2.12 Gb/s at 943 ps | `signoff --only bench`, 9281cae |
-| LLRs against the model | bit-exact | every LLR of 12 runs equal | `signoff --only bench`, 9281cae |
-| Mutants | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | `signoff --only mutants`, 9281cae |
-| Coverage | 90% of lines and branches | passed | `signoff --only coverage`, 9281cae |
-| Pass-through | at most 3 cycles | 2 cycles | every bench run |
-| Cells | about 50,000, limit 100,000 | 81,228 synthesized, 81,955 placed (taps aside) | `runs/trial_synthesis.rst`, run 04 |
-| Setup at SS, 943 ps | WNS 0 | +2.0 ps placed, ideal clocks; not routed | run 04 |
-| Utilization, aspect | 52% at start, 1.5 | 52% sized, 54.4% placed; 136.080 x 204.120 um | run 04 |
-| SLVT share | at most 32% | 23.8% placed | run 04 |
-| Idle power | at most 15% of full load | 5.6% (placed netlist, no clock tree) | `checks/idle_power.sh`, run 04 |
-| Static IR drop | at most 3% per rail | 1.96% VDD, 2.42% VSS (estimate on the placement) | run 03 |
-| Reset with X | no unknown control output | none | `checks/reset_xprop.sh`, 9281cae |
-| Clock insertion, skew | 350 ps, 80 ps | not measured, no clock tree yet | open |
-| Setup and hold after routing | 0 at SS and FF | not routed | open |
-| Liberty against extraction | within 10 ps | no views yet | open |
+| Throughput | 2 bits per cycle, 2.12 Gb/s | 2.000 bits per cycle, 2.121 Gb/s at 943 ps | `signoff` bench, goals |
+| LLRs against the model | bit-exact | every LLR of 12 runs equal, on RTL and both netlists | `signoff` bench, gatesim |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | `signoff` mutants, commit 725adc2 |
+| Coverage | 90% of lines and branches | 99.7% of lines, 98.8% of branches | `signoff` coverage |
+| Cells | about 50,000, limit 100,000 | 81,418 synthesized, 86,804 placed (taps and fill aside) | `signoff` size, placement |
+| Setup at SS, 943 ps | 0 | -1.6 ps on 2 of 13,450 endpoints (func); +2.5 ns in shift | `signoff` slack, run 09 |
+| Hold at SS and FF | 0 | -5.9 ps (SS), -4.4 ps (FF) on 2 and 3 scan endpoints | `signoff` slack, run 09 |
+| Clock insertion | 300 ps target, 350 limit | 315.6 ps SS, 249.4 TT, 211.8 FF | `make clock-report`, run 09 |
+| Clock skew | 60 ps target, 80 limit | 75.4 ps SS, 61.0 TT, 50.7 FF (`signoff`: 67.9 ps) | `make clock-report`, run 09 |
+| Clock pin slew at TT | 60 ps | 100.7 ps on 165 of 6,393 pins | `signoff` clocks, run 09 |
+| `aclk` against `clk` at crossings | equal insertion | 304.6 ps launch into 294.8 ps capture at SS | `make clock-report`, run 09 |
+| Utilization, aspect | 52% at start, 1.5 | 56.3% routed, 136.080 x 204.120 um | `signoff` placement, `make check-floorplan` |
+| DRC, LVS, routing | clean | 0 router markers, DRC and LVS passed | `signoff` drc, lvs, routing |
+| Static IR drop | 3% per rail | 2.75% (19.3 mV) at the bump sites | `signoff` ir |
+| Power at full load | none | 71.5 mW at TT, 30.7 mW of it SRAM | `signoff` power |
+| SLVT share | at most 32% | 22.7% routed | `make slvt`, run 09 |
+| Idle power | at most 15% of full load | IDLE_FIGURE | `checks/idle_power.sh`, run 09 |
+| Liberty against extraction | within 10 ps | scan_out 10 to 22 ps early, every other port within 2 ps | `make check-liberty`, run 09 |
+| Two abutted instances | views not optimistic by 10 ps | views minus flat: setup +2.5 ps, hold -4.5 ps at SS; +1.2 and -2.2 ps at FF | `make pair-timing`, run 09 |
+| Scan chains | 7 on `clk` within 2%, 1 on `aclk` | 891 to 892 flops on `clk`, 154 on `aclk`; shift simulation passed | `make check-scan scan-sim`, run 09 |
+| Reset with X | no unknown control output | none | `make xprop` |
 
 ### Closed
 
@@ -57,29 +69,55 @@ only by the reset of two AXI response registers.
   with the five cases of the second review.
 - Bit-exact Python model with its tests and the test vectors.
 - Full-size RTL at `NCTX` = 4, chosen by trial synthesis at 4 and 8.
-- Testbench of twelve runs, passing `signoff --only lock,design,bench,coverage,mutants`.
-- Constraints of both modes, and the flow through detailed placement on the
-  designed floorplan, with placed setup timing met at SS.
+- Testbench of twelve runs, passing `signoff` bench, coverage (99.7% of
+  lines, 98.8% of branches, in CI) and mutants (29 of 30, 18 of 20).
+- Constraints of both modes, the flow to GDS on the designed floorplan, and
+  an ECO stage on the routed block (`make eco`).
+- Own clock tree (`flow/scripts/clock_tree.tcl`): trunk to the die centre,
+  unit gates at its end, SRAMs on the register tree, `aclk` built to the
+  `clk` insertion delay (run 08).
+- Own scripts, each run on the routed block: clock report at every corner,
+  scan chain trace and shift simulation through all eight chains, Liberty
+  views at SS, TT and FF with their check and the two-instance report,
+  floorplan and pin check, SLVT share, idle power and the four-state reset
+  simulation.
+- `make signoff` rebuilds the block from a clean checkout to GDS, runs the
+  ECO, the command and the own scripts, and `make handoff` writes GDS, LEF,
+  three Liberty views, netlist, SPEF and SDC.
 
 ### Open
 
-- Clock tree (own trunk and balanced `aclk` tree), routing, GDS, the
-  whole `signoff` run in both modes, and the hand-off views. A trial with
-  the flow's stock tree (`runs/07_first_clock_tree.rst`) left the paths
-  from `aclk` to `clk` registers 230 to 300 ps short, because the two
-  trees were balanced apart.
-- The scan shift simulation through every chain, and the report of two
-  abutted instances.
-- Three mutants of the draw over all modules survive: the coefficient word
-  write enable stuck at 1, a sector-end term stuck at 1 outside a capture,
-  and the W1C strobe register without its AXI reset. No behaviour that the
-  specification defines was found to show them. Two more survive in the
-  control draw (the bank compare of the load `done`, and the phase of
-  `aclk` strobes, which the interface description does not pin to one
-  `clk` edge).
+- Setup and hold miss by 1.6 to 5.9 ps on five endpoints, six scan ports
+  lack a buffer, and four wide clock leaves break the 60 ps slew at TT.
+  The ECO stage (`make eco`) makes all of these edits, but its detailed
+  route on the routed block did not converge (run 09), so it is not part
+  of `make signoff` yet. Each miss is in `signoff/pending`.
+- The `rtl` check of `signoff` finds 625 registers whose next states
+  differ from its reading of the RTL, next to 328 unpartnered registers
+  of unpacked arrays. Equivalence to the synthesized netlist and the bench
+  on both netlists pass; the cause is not found.
+- Clock insertion and skew are within their limits but over the targets at
+  SS (and skew at TT). The clock nets have no double-width rule and are not
+  held to M5 and M6, as the architecture plans.
+- The Liberty views are 10 to 22 ps early on `scan_out`, which has no port
+  buffer yet; the views cover the functional mode only.
+- One mutant of the draw over all modules (the coefficient word write
+  enable held at 1) and two of the control draw (the bank compare of the
+  load `done`, and the phase of `aclk` strobes inside the coefficient
+  banks) survive. No behaviour that the specification defines was found
+  to show them: the extra writes fall on edges that clear both bank valid
+  bits, `done` always carries the requested bank, and the specification
+  gives no edge for a load request.
 - At `NCTX` = 4 all four candidates of a state carry the same branch
   metric, so the wrap-around case of the first review finding cannot occur
   in this configuration. The model tests show it at `NCTX` = 8.
+- The scan shift simulation takes about 13 minutes in Icarus, and the
+  kit's flop models needed a 10 ps clock-to-output delay to shift
+  correctly behind the clock tree (`tests/scan/scan_flop_delay.v`).
+- In the flat two-instance run, 586 drivers had no parasitics from the
+  joined boundary SPEF (a lane pin was not found in it), so the flat side
+  of that comparison is partly unannotated.
+- Stage staleness in the Makefile follows file dates, not content.
 
 ## Layout of the repository
 
@@ -92,6 +130,7 @@ only by the reset of two AXI response registers.
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/` | OpenROAD-flow-scripts configuration and the project's own Tcl and Python hooks |
 | `checks/` | the project's own checks of targets that the sign-off tool does not measure |
+| `mk/` | make recipes of the scan, Liberty and two-instance checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | table of runs and a record of each run that decided something |
 
@@ -106,6 +145,11 @@ SIGNOFF PASS from `signoff run signoff/moorhen_det.toml` counts as signed off.
 
 `make ci` is the test command, and `.ci/run` installs what it needs and calls
 it. It runs the model tests, the unit and smoke benches, `signoff run
-signoff/moorhen_det.toml --only lock,design,bench,mutants`, the flow through
-global placement with its constraint and floorplan checks, and `signoff run
---early` on the placed database.
+signoff/moorhen_det.toml --only lock,design,bench,coverage,mutants`, the
+flow through global placement with its constraint and floorplan checks, and
+`signoff run --early` on the placed database. It takes about 40 minutes at
+eight threads.
+
+`make signoff` is the whole run outside CI: the flow to GDS, the ECO, every
+check of the command in both modes, and the own scripts (`make own-checks`).
+It takes about four hours at eight threads, most of it in detailed routing.
