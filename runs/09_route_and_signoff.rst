@@ -85,3 +85,22 @@ unread address inputs and the tied response outputs, which switch nothing,
 and was stopped too. The next attempt should keep the routed wires as they
 are (the guides of the untouched nets, or a DEF-based patch of only the
 changed nets), or make the same edits before the first detailed route.
+
+Second whole run
+----------------
+
+With the two ``[[allow]]`` entries and the open items in
+``signoff/pending`` (commit 4e5533b), the same block gave:
+
+.. code-block:: text
+
+   OPEN  electrical   12 of 13 items passed
+   OPEN  slack        31 of 36 items passed
+   OPEN  clocks       14 of 16 items passed
+   OPEN  rtl          5 of 6 items passed
+   SIGNOFF OPEN moorhen_det (not signed off): 24 passed; open: rtl, slack, clocks, electrical
+
+``runs/signoff.csv`` holds its main figures, written by ``signoff run
+--record``. The idle power check on the routed netlist gave 3.0 mW idle
+against 39.9 mW at full load (7.50%, limit 15%), and the two-instance
+report passed at SS and FF.

@@ -38,3 +38,7 @@ The databases of the latest run are under
 ``build/flow/results/asap7/moorhen_det/base``, the reports of this page
 under ``build/flow/reports/asap7/moorhen_det/base`` (``3_place_timing.rpt``,
 ``timing_moorhen_det_func.rpt``, ``ir/`` and ``channel/``).
+
+``signoff.csv`` holds the main figures of the latest whole ``signoff`` run.
+It is written by ``signoff run signoff/moorhen_det.toml --record``, and the
+check ``record`` compares later runs with it.

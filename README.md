@@ -26,8 +26,8 @@ the integration notes are `doc/integration.rst`.
 The design is **not signed off**. The RTL is complete at full size and
 passes its testbench bit-exactly against the reference model. The block has
 been taken to GDS with its own clock tree and through the whole `signoff`
-run in both modes at SS, TT and FF. What still fails is listed in
-`signoff/pending`.
+run in both modes at SS, TT and FF, which ends SIGNOFF OPEN. What still
+fails is listed in `signoff/pending`.
 
 The outline that the RTL freeze will fix is a die of 136.080 x 204.120 um
 (27,777 um2, aspect 1.5), a core of 133.920 x 199.800 um, and 56.3%
@@ -35,8 +35,9 @@ utilization of the core by cells, taps and SRAMs after routing.
 
 The figures below come from flow runs 08 and 09 on the RTL of commit
 9281cae (the latest RTL), with the clock tree script of commit 9f59d6c, and
-from the whole `signoff` run on that routed block (`build/signoff_full`,
-configuration of commit 77bc30f). Own-script figures name their script.
+from the whole `signoff` run on that routed block (`build/signoff_full2`,
+configuration and open items of commit 4e5533b), which ended SIGNOFF OPEN
+with 24 checks passed and rtl, slack, clocks and electrical open. Own-script figures name their script.
 Report excerpts are in `runs/09_route_and_signoff.rst`.
 
 | Target | Specification | Measured | Source |
@@ -57,7 +58,7 @@ Report excerpts are in `runs/09_route_and_signoff.rst`.
 | Static IR drop | 3% per rail | 2.75% (19.3 mV) at the bump sites | `signoff` ir |
 | Power at full load | none | 71.5 mW at TT, 30.7 mW of it SRAM | `signoff` power |
 | SLVT share | at most 32% | 22.7% routed | `make slvt`, run 09 |
-| Idle power | at most 15% of full load | IDLE_FIGURE | `checks/idle_power.sh`, run 09 |
+| Idle power | at most 15% of full load | 7.50% (3.0 mW idle against 39.9 mW, standard cells, routed netlist) | `checks/idle_power.sh`, run 09 |
 | Liberty against extraction | within 10 ps | scan_out 10 to 22 ps early, every other port within 2 ps | `make check-liberty`, run 09 |
 | Two abutted instances | views not optimistic by 10 ps | views minus flat: setup +2.5 ps, hold -4.5 ps at SS; +1.2 and -2.2 ps at FF | `make pair-timing`, run 09 |
 | Scan chains | 7 on `clk` within 2%, 1 on `aclk` | 891 to 892 flops on `clk`, 154 on `aclk`; shift simulation passed | `make check-scan scan-sim`, run 09 |
