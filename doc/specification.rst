@@ -434,12 +434,19 @@ trunk to the die centre, where the unit gates sit. From there the tree is
 balanced towards 300 ps of insertion delay (limit 350 ps) and 60 ps of skew
 (limit 80 ps) at SS. No leaf driver takes more than 24 clock pins, so that
 every pin of the clock network stays within 60 ps of slew at SS. Every clock
-net carries the routing rule ``clock_2w2s``, double width and double
-spacing on M5 and M6. Below M5 the default rule stays, because the leaves
+net below the ports carries the routing rule ``clock_1w2s``, minimum width
+and double spacing on M5 and M6, so that its neighbours couple less to it.
+The width stays at the minimum because the ASAP7 deck allows M5 and M6 only
+at odd multiples of their minimum width (M5.W.3) and wants every V4 and V5
+exactly as wide as the wire it lands on. Run 10 routed the clock nets at
+double width and got M5.W.3 markers on them and 6 rect-only markers where
+the wide wire met the narrow ``clk`` and ``aclk`` pins. Its insertion delay
+at SS was 319.3 ps, against 315.6 ps in run 09 without the rule, so the wider
+wire gained nothing that the other tree changes of that run did not hide.
+The port nets
+keep the default rule. Below M5 the default rule stays, because the leaves
 reach their pins on M1 to M4 and 6,400 leaf pins at double spacing would take
-tracks that the signals need there. On run 09's placed and clocked block
-the rule on 978 nets raised the global-route demand by 0.24% (780,757
-against 778,864 track units) with no overflow.
+tracks that the signals need there.
 
 Every flop is a scan flop, stitched into seven chains on ``clk`` balanced
 within 2% and one chain on ``aclk``, ending on ``scan_out[7:0]``. Each scan

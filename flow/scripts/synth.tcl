@@ -13,7 +13,11 @@ memory_map
 opt_clean
 
 # Generic synthesis
-synth -flatten -run :fine {*}$::env(SYNTH_ARGS)
+# -nordff keeps a register out of a ROM's read port. Constant tables turn
+# into ROMs, and memory_dff would otherwise move the address register behind
+# the table (the squares of det_bm_join), so the RTL's error_2 flops would be
+# replaced by unnamed data flops that no RTL register matches.
+synth -flatten -nordff -run :fine {*}$::env(SYNTH_ARGS)
 synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS)
 chformal -remove
 delete t:\$print
