@@ -171,6 +171,11 @@ holds until it. The shift SDC of each corner gives these as plain port
 delays. At SS, for example, ``scan_in[0]`` gets an input delay of 2268.9 ps
 (``-max``) and 228.9 ps (``-min``) against the ``clk`` port, and
 ``scan_out[0]`` an output delay of 1731.1 ps and -228.9 ps.
+Neither mode times ``scan_en``, because each holds it constant. The top must
+therefore change it only with at least one 5 ns shift period to spare before
+the next ``clk`` edge, so that every scan enable and clock gate has settled.
+Inside the block the flow times ``scan_en`` against ``clk`` as arriving at the
+mean clock arrival, which leaves its buffer tree the rest of the cycle.
 In functional mode ``scan_out`` carries the last flop of its chain, because
 the ties of the RTL are removed when the chains are stitched, so the top must
 not rely on it being low.

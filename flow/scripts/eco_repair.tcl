@@ -170,7 +170,13 @@ if {$round == 1} {
     }
   }
   utl::info FLW 981 "[dict size $rerouted] nets to route again"
-  global_route -end_incremental
+
+  # The global router takes the wires of the routed block as blockages, so a
+  # new net through a full tile reads as overflow (1 on M2 for two hold
+  # buffers on run 10's block, with or without layer adjustment). Its guides
+  # only lead the detailed route, whose markers decide, so the overflow is
+  # reported and allowed.
+  global_route -end_incremental -allow_congestion -verbose
 } else {
   set rerouted [dict create]
   foreach name $rerouted_names {

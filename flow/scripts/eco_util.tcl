@@ -51,10 +51,15 @@ proc rename_scan_port_cells {} {
   return $renamed
 }
 
-# The block's own extraction, read back at every corner of the flow
+# The block's own extraction, read back at every corner of the flow.
+# Extraction orders every wire again and drops the router's minimum-area
+# patches on the way (147,997 on run 10's block), so the patches are taken
+# before and put back after.
 proc extracted_parasitics {label} {
+  set patches [wire_patches]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  restore_patches $patches
   set spef $::env(RESULTS_DIR)/eco_$label.spef
   write_spef $spef
   if {[env_var_exists_and_non_empty CORNERS]} {
@@ -64,6 +69,67 @@ proc extracted_parasitics {label} {
   } else {
     read_spef $spef
   }
+}
+
+# Minimum-area patches of a wire, each as {layer x y x1 y1 x2 y2}: the
+# point the patch hangs on and its offsets from it
+proc net_patches {wire} {
+  set decoder [odb::dbWireDecoder]
+  set patches {}
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $::odb::dbWireDecoder_RECT} {
+      set index [$decoder getJunctionId]
+      lappend patches [list [$decoder getLayer] {*}[$wire getCoord $index] \
+        {*}[lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]]
+    }
+  }
+  return $patches
+}
+
+proc wire_patches {} {
+  set patches [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+      set found [net_patches $wire]
+      if {[llength $found] > 0} {
+        dict set patches [$net getName] $found
+      }
+    }
+  }
+  return $patches
+}
+
+# Patches that a wire no longer has are appended as paths of their own, as
+# the router writes them.
+proc restore_patches {patches} {
+  set block [ord::get_db_block]
+  set encoder [odb::dbWireEncoder]
+  set restored 0
+  dict for {name records} $patches {
+    set wire [[$block findNet $name] getWire]
+    set present [net_patches $wire]
+    set missing {}
+    foreach record $records {
+      if {$record ni $present} {
+        lappend missing $record
+      }
+    }
+    if {[llength $missing] == 0} {
+      continue
+    }
+    $encoder append $wire
+    foreach record $missing {
+      lassign $record layer x y x1 y1 x2 y2
+      $encoder newPath $layer ROUTED
+      $encoder addPoint $x $y
+      $encoder addRect $x1 $y1 $x2 $y2
+      incr restored
+    }
+    $encoder end
+  }
+  utl::info FLW 977 "$restored minimum-area patches put back after extraction"
 }
 
 proc slack_summary {label} {
