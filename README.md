@@ -171,7 +171,7 @@ constraint, floorplan and placement checks and then `signoff run --early` on
 the placed database; `signoff run signoff/moorhen_det.toml --only
 lock,design,bench,coverage,mutants`; and the model tests, the unit and smoke
 benches, the stage stamp test and the bank proofs. A clean clone with an
-empty HOME took 28.4 minutes at commit 8b5b1db while a flow run shared the
+empty HOME took 23.3 minutes at commit ebdff77 while a flow run shared the
 machine.
 
 `make signoff` is the whole run outside CI: the flow to GDS, every check of
