@@ -85,10 +85,16 @@ if {$round == 1} {
   # driver, each taking a band of at most 24 sinks along the leaf's longer
   # side, so that the clock pin slew stays within 60 ps at TT.
   set leaves [dict create]
+  set leaf_slews [dict create]
   foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     if {![string match ICG* [[[$iterm getInst] getMaster] getName]] && [$iterm getNet] ne "NULL"} {
-      dict lappend leaves [[$iterm getNet] getName] $iterm
+      set name [[$iterm getNet] getName]
+      dict lappend leaves $name $iterm
+      set slew [get_property $pin slew_max]
+      if {![dict exists $leaf_slews $name] || $slew > [dict get $leaf_slews $name]} {
+        dict set leaf_slews $name $slew
+      }
     }
   }
   set split 0
@@ -146,6 +152,38 @@ if {$round == 1} {
     utl::info FLW 983 "$name: [llength $iterms] sinks split over $groups drivers"
   }
   utl::info FLW 988 "$split clock leaves split"
+
+  # Far leaf drivers
+  # A long-wire buffer of the tree builder can sit 40 um from the compact
+  # group of registers that it drives (run 11: 20 registers at 81 ps of
+  # clock slew at TT). A leaf whose pins break 60 ps at the slow corner gets
+  # its buffer moved to the centre of its sinks, so the long wire is driven
+  # by the stronger buffer above it.
+  set moved_drivers 0
+  dict for {name iterms} $leaves {
+    if {[llength $iterms] > 32} {
+      continue
+    }
+    set worst [dict get $leaf_slews $name]
+    set driver [net_driver [$block findNet $name]]
+    if {$worst <= 60.0 || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set inst [$driver getInst]
+    $inst setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+    $inst setPlacementStatus PLACED
+    incr moved_drivers
+    utl::info FLW 976 [format "%s: %d sinks at up to %.1f ps, %s moved to their centre" \
+      $name [llength $iterms] $worst [$inst getName]]
+  }
+  utl::info FLW 975 "$moved_drivers leaf drivers moved"
 
   # Timing repair
   # New nets have no parasitics until the next extraction (EST-0027), so the
