@@ -243,8 +243,8 @@ proc cell_changes {before} {
   return $changes
 }
 
-# Unchanged cells, and cells swapped for a master of the same footprint,
-# are locked so that detailed placement moves only new and resized cells.
+# Cells in place, with their master or one of the same footprint, are locked
+# so that detailed placement moves only new, resized and moved cells.
 proc lock_unchanged {before} {
   set db [ord::get_db]
   set old [dict get $before cells]
@@ -254,8 +254,11 @@ proc lock_unchanged {before} {
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $old $name]} {
       continue
     }
-    set old_master [lindex [dict get $old $name] 0]
+    lassign [dict get $old $name] old_master old_x old_y
     set master [$inst getMaster]
+    if {[$inst getLocation] ne [list $old_x $old_y]} {
+      continue
+    }
     if {$old_master eq [$master getName] || [footprint [$db findMaster $old_master]] eq [footprint $master]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
