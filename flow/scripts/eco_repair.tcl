@@ -185,6 +185,11 @@ if {$round == 1} {
   }
   utl::info FLW 975 "$moved_drivers leaf drivers moved"
 
+  # Slew and capacitance
+  # The flow repairs them on estimated wires, and the extracted block can
+  # still break the 320 ps slew limit on a long net (run 11: 2 pins at SS).
+  repair_design -slew_margin 10 -cap_margin 10
+
   # Timing repair
   # New nets have no parasitics until the next extraction (EST-0027), so the
   # margins cover their wires.
