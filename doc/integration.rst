@@ -8,9 +8,10 @@ the top. Each instance decodes the lane that its ``CTRL.LANE_SEL`` selects.
 The lane pass-through is two registers deep, so a lane reaches the fourth
 instance's east edge eight ``clk`` edges after it enters the first one.
 
-The block is not signed off yet, and what still fails is listed in the
-project README (*Moorhen-DET*, Status). The figures in these notes come from
-the routed block of flow run 09 on commit 4e5533b.
+The block is not signed off, and what still fails is listed in the project
+README (*Moorhen-DET*, Status) and in the release notes. The figures in these
+notes come from the routed block of release 1.0, flow run 11 on commit
+ebdff77.
 
 Placement and abutment
 ----------------------
@@ -46,7 +47,7 @@ a blockage of another net, when any two other shapes across a seam come closer
 than their layer's largest spacing rule, when a supply strap that reaches the
 seam meets no strap of its net at the same offset, and when facing rows differ
 in orientation or site grid. It also checks that the LEF pins and labels match
-the GDS. On run 09 it passes with all 312 lane pins joined over the three
+the GDS. On run 11 it passes with all 312 lane pins joined over the three
 seams.
 
 Pin order
@@ -69,18 +70,18 @@ other rising edge of ``clk`` and come from the same source, because the paths
 between them are timed as synchronous. The top must balance its tree to the
 ``clk`` and ``aclk`` pins of all four instances, and treat each of those pins
 as a sink whose insertion delay is given below. The table gives the delay
-from the clock pin to the register and SRAM clock pins of run 09 (``make
+from the clock pin to the register and SRAM clock pins of run 11 (``make
 clock-report``, extracted parasitics).
 
 ======= ====== =========== ============ ===========
 Clock   Corner Minimum     Mean         Maximum
 ======= ====== =========== ============ ===========
-clk     SS     240.2 ps    294.2 ps     315.6 ps
-clk     TT     188.4 ps    220.5 ps     249.4 ps
-clk     FF     161.1 ps    179.2 ps     211.8 ps
-aclk    SS     298.3 ps    307.3 ps     312.3 ps
-aclk    TT     219.3 ps    225.9 ps     229.2 ps
-aclk    FF     173.3 ps    178.8 ps     181.2 ps
+clk     SS     281.7 ps    299.5 ps     322.4 ps
+clk     TT     209.4 ps    224.0 ps     248.1 ps
+clk     FF     167.8 ps    181.6 ps     208.4 ps
+aclk    SS     301.3 ps    310.6 ps     319.0 ps
+aclk    TT     221.1 ps    228.7 ps     234.9 ps
+aclk    FF     173.8 ps    181.7 ps     186.6 ps
 ======= ====== =========== ============ ===========
 
 In scan shift both clocks run at 5 ns.
@@ -113,24 +114,24 @@ the same budgets as plain port delays against the clock ports, one file for
 each mode and corner. The flow SDC refers each budget to the register nearest
 the mean, and the timer takes that register's late arrival for ``-max`` and
 its early arrival for ``-min``. Those arrivals are added to input delays and
-subtracted from output delays. For ``lane_i_*`` at SS that gives 330 + 294.0 =
-624.0 ps (``-max``) and 250.2 ps (``-min``). The arrivals of run 09:
+subtracted from output delays. For ``lane_i_*`` at SS that gives 330 + 299.1 =
+629.1 ps (``-max``) and 255.6 ps (``-min``). The arrivals of run 11:
 
 ======= ====== =========================== ==========================
 Mode    Corner ``clk`` early, late         ``aclk`` early, late
 ======= ====== =========================== ==========================
-func    SS     250.2 ps, 294.0 ps          264.5 ps, 306.6 ps
-func    TT     188.6 ps, 220.3 ps          197.1 ps, 224.6 ps
-func    FF     154.1 ps, 178.9 ps          156.8 ps, 178.0 ps
-shift   SS     228.9 ps, 268.9 ps          264.8 ps, 302.9 ps
-shift   TT     181.9 ps, 213.7 ps          196.5 ps, 223.9 ps
-shift   FF     158.3 ps, 184.8 ps          157.1 ps, 178.3 ps
+func    SS     255.6 ps, 299.1 ps          267.4 ps, 310.4 ps
+func    TT     191.5 ps, 224.3 ps          199.4 ps, 227.6 ps
+func    FF     156.7 ps, 181.2 ps          158.3 ps, 181.5 ps
+shift   SS     254.8 ps, 296.6 ps          267.2 ps, 306.2 ps
+shift   TT     195.8 ps, 227.0 ps          199.1 ps, 227.2 ps
+shift   FF     163.5 ps, 189.0 ps          159.9 ps, 181.8 ps
 ======= ====== =========================== ==========================
 
 Each file names its reference registers in its header. ``make handoff`` reads
 every file in sta on the hand-off netlist and SPEF and compares the worst
 setup and hold slack at each of the 346 data ports with the flow SDC in
-openroad on the routed database. On run 09 all 692 checks agree to 0.001 ps in
+openroad on the routed database. On run 11 all 692 checks agree to 0.001 ps in
 both modes at SS, TT and FF.
 
 Resets
@@ -154,7 +155,7 @@ Scan
 ``scan_en`` selects shift and opens every clock gate. Chain n runs from
 ``scan_in[n]`` to ``scan_out[n]``. Every flop is an SDFH, whose only output is
 QN, so the data is inverted once at each flop, and a chain with an odd length
-returns its input inverted. Chain lengths of run 09 (``make check-scan``):
+returns its input inverted. Chain lengths of run 11 (``make check-scan``):
 
 ======== ======= ============
 Chains   Clock   Flops each
@@ -168,9 +169,9 @@ clock of the chain at 5 ns. ``scan_in`` may arrive up to 2.0 ns after the mean
 clock arrival at the registers and must not change before it, and ``scan_out``
 leaves at most 3.0 ns after it (5.0 ns less the 2.0 ns output budget) and
 holds until it. The shift SDC of each corner gives these as plain port
-delays. At SS, for example, ``scan_in[0]`` gets an input delay of 2268.9 ps
-(``-max``) and 228.9 ps (``-min``) against the ``clk`` port, and
-``scan_out[0]`` an output delay of 1731.1 ps and -228.9 ps.
+delays. At SS, for example, ``scan_in[0]`` gets an input delay of 2296.6 ps
+(``-max``) and 254.8 ps (``-min``) against the ``clk`` port, and
+``scan_out[0]`` an output delay of 1703.4 ps and -254.8 ps.
 Neither mode times ``scan_en``, because each holds it constant. The top must
 therefore change it only with at least one 5 ns shift period to spare before
 the next ``clk`` edge, so that every scan enable and clock gate has settled.
@@ -196,7 +197,7 @@ each moved to the centre of the nearest M9 strap of its rail, with ``VSS``
 offset by half a pitch. Each bump feeds its strap over the 16 um of its pad.
 
 ======= ============================ ====================== ======================
-Rail    Bump x (um)                  Bump y (um)            Static drop, run 09
+Rail    Bump x (um)                  Bump y (um)            Static drop, run 11
 ======= ============================ ====================== ======================
 VDD     6.08, 54.08, 102.08          25, 75, 125, 175       2.75% (19.3 mV),
 VSS     26.08, 82.08, 130.08         50, 100, 150, 200      worst of both rails
@@ -205,7 +206,7 @@ VSS     26.08, 82.08, 130.08         50, 100, 150, 200      worst of both rails
 The analysis takes the standard cells at their power at full load and each
 SRAM at a fixed power: 3.0 mW for each alpha RAM (64x256) and 1.0 mW for each
 window RAM (64x28) and the predictor RAM (256x32), 11 mW in all. Note that
-the power check of the same run puts the SRAMs at 30.7 mW of 71.5 mW at TT,
+the power check of the same run puts the SRAMs at 30.7 mW of 72.9 mW at TT,
 so the drop figure holds only while the SRAMs stay near the assumed power.
 
 Views
@@ -255,20 +256,20 @@ are the same in shift, so the top times scan in shift with these views and
 its own shift SDC. Every port table is measured on the extracted block:
 setup and hold against input slew from 1 to 160 ps, and arrival and slew
 against load from 0.5 to 64 fF, so an output pin has no capacitance of its
-own. The views take an ideal edge at the block's clock pin. On run 09's
-block (commit 57478c5):
+own. The views take an ideal edge at the block's clock pin. On run 11's
+block, with every port as its ideal input and loaded output and again behind
+a BUFx4 and 24 fF (``make check-liberty``, ``make pair-timing``):
 
-======== ============================== ============================== ==============================
-Corner   Largest error of a view        Two instances, worst setup     Two instances, worst hold
-======== ============================== ============================== ==============================
-SS       1.4 ps, and 10.9 ps on the     492.5 ps (flat 492.5 ps)       212.2 ps (flat 211.5 ps)
-         unbuffered ``scan_in[5]`` and
-         ``scan_in[6]`` behind a BUFx4
-TT       1.2 ps, 8.5 ps behind a BUFx4  not run at TT                  not run at TT
-FF       0.8 ps, 7.0 ps behind a BUFx4  726.5 ps (flat 726.5 ps)       87.7 ps (flat 87.4 ps)
-======== ============================== ============================== ==============================
+======== ======================== ============================== ==============================
+Corner   Largest error of a view  Two instances, worst setup     Two instances, worst hold
+======== ======================== ============================== ==============================
+SS       1.6 ps                   589.9 ps (flat 589.9 ps)       179.5 ps (flat 180.2 ps)
+TT       1.1 ps                   not run at TT                  not run at TT
+FF       1.1 ps                   762.0 ps (flat 762.0 ps)       81.4 ps (flat 81.7 ps)
+======== ======================== ============================== ==============================
 
-In shift, scan timing relative to the edge at the block's clock pin is:
+In shift, scan timing relative to the edge at the block's clock pin was, on
+run 09's views (not measured again since):
 
 ======== ======================== ====================== ======================
 Corner   ``scan_in`` hold, up to  ``scan_out`` earliest  ``scan_out`` latest

@@ -4,29 +4,33 @@ Moorhen-DET flow runs
 These are the runs of the physical flow that decided something. Timing is
 at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 28 ps of setup
 uncertainty. Up to run 07 clocks are ideal, parasitics are placement
-estimates and hold is at the fast corner. Run 09 gives the figures of the
-whole ``signoff`` run: extracted parasitics, propagated clocks, and the
-worst hold of SS and FF. Overflow is that of global routing.
+estimates and hold is at the fast corner. From run 09 on, a sign-off row
+gives the figures of the whole ``signoff`` run: extracted parasitics,
+propagated clocks, and the worst hold of all corners. Overflow is that of
+global routing.
 
-===================================== =================== ========== ========== ========== ======== ====== ================
-Run                                   Stage reached       WNS (ps)   TNS (ps)   Hold (ps)  Overflow DRC    Cell area
-===================================== =================== ========== ========== ========== ======== ====== ================
-01 Synthesis settings                 synthesis           +170 [1]_  0          n/a        n/a      n/a    10,080 um2
-02 Pin bands as partial blockages     detailed placement  n/a        n/a        n/a        n/a      n/a    stand-in
-03 Power grid (IR drop)               placement           n/a        n/a        n/a        n/a      n/a    n/a
-04 Placement, revision 1              detailed placement  -53.2      -1,418     -12.0      0        n/a    10,598 um2
-04 Setup repair added, revision 2     detailed placement  +0.8       0          -12.7      0        n/a    10,675 um2
-04 Setup repair, revision 3 (latest)  detailed placement  +2.0       0          -11.9      0        n/a    10,654 um2
-05 Alpha channel, revision 3          trial global route  +2.0       0          -11.9      0        n/a    10,654 um2
-06 CI target and check faults         global placement    n/a        n/a        n/a        n/a      n/a    n/a
-07 Stock clock tree                   global route        -229       -51,000    n/a        0        n/a    n/a
-08 Own clock tree                     clock tree repair   -22 [2]_   n/a        +9.8       n/a      n/a    n/a
-09 Routing, first whole sign-off      GDS, sign-off       -1.6       -1.7       -5.9       0        0      11,154 um2
-09 ECO on the routed block            detailed route      n/a        n/a        n/a        n/a      n/a    stopped
-10 Closure run, clean checkout        global route        -18.7 [3]_ -140       +20.0 [3]_ 0        n/a    15,752 um2 [4]_
-10 Closure run, names-only ECO        GDS, sign-off       -9.2       -37.5      +1.7       0        6 [5]_ 11,852 um2
-10 ECO, untouched wires held          detailed route      n/a        n/a        n/a        n/a      7      stopped
-===================================== =================== ========== ========== ========== ======== ====== ================
+===================================== =================== ========== ========== ========== ======== ======= ================
+Run                                   Stage reached       WNS (ps)   TNS (ps)   Hold (ps)  Overflow DRC     Cell area
+===================================== =================== ========== ========== ========== ======== ======= ================
+01 Synthesis settings                 synthesis           +170 [1]_  0          n/a        n/a      n/a     10,080 um2
+02 Pin bands as partial blockages     detailed placement  n/a        n/a        n/a        n/a      n/a     stand-in
+03 Power grid (IR drop)               placement           n/a        n/a        n/a        n/a      n/a     n/a
+04 Placement, revision 1              detailed placement  -53.2      -1,418     -12.0      0        n/a     10,598 um2
+04 Setup repair added, revision 2     detailed placement  +0.8       0          -12.7      0        n/a     10,675 um2
+04 Setup repair, revision 3 (latest)  detailed placement  +2.0       0          -11.9      0        n/a     10,654 um2
+05 Alpha channel, revision 3          trial global route  +2.0       0          -11.9      0        n/a     10,654 um2
+06 CI target and check faults         global placement    n/a        n/a        n/a        n/a      n/a     n/a
+07 Stock clock tree                   global route        -229       -51,000    n/a        0        n/a     n/a
+08 Own clock tree                     clock tree repair   -22 [2]_   n/a        +9.8       n/a      n/a     n/a
+09 Routing, first whole sign-off      GDS, sign-off       -1.6       -1.7       -5.9       0        0       11,154 um2
+09 ECO on the routed block            detailed route      n/a        n/a        n/a        n/a      n/a     stopped
+10 Closure run, clean checkout        global route        -18.7 [3]_ -140       +20.0 [3]_ 0        n/a     15,752 um2 [4]_
+10 Closure run, names-only ECO        GDS, sign-off       -9.2       -37.5      +1.7       0        6 [5]_  11,852 um2
+10 ECO, untouched wires held          detailed route      n/a        n/a        n/a        n/a      7       stopped
+10 ECO in rounds (``eco10``)          GDS                 +2.1 [6]_  0          +5.4 [6]_  0        0 [7]_  2 cells added
+11 Release run, clean checkout        GDS, sign-off       +6.6       0          +10.1      0        0       11,329 um2
+11 ECO (``eco``)                      GDS, sign-off       +6.8 [6]_  0          +7.8 [6]_  0        12 [8]_ 2 cells added
+===================================== =================== ========== ========== ========== ======== ======= ================
 
 .. [1] Without wires, before placement.
 .. [2] Flow SDC with ``scan_en`` free; all of it on clock gate test enables.
@@ -35,6 +39,10 @@ Run                                   Stage reached       WNS (ps)   TNS (ps)   
 .. [4] Design area after global routing, taps and SRAMs included (59% of the core).
 .. [5] Router markers (Rect_Only on M5 at the clock pins); the sign-off deck also
    found 14 M5.W.3 markers of the clock rule's width.
+.. [6] The ECO's own extracted figures with the flow SDC; no sign-off of ``eco10``.
+.. [7] Router markers after the second round.
+.. [8] Shapes of the database missing from the GDS (``gds/wires`` of ``drc`` and
+   ``lvs``); the router left none.
 
 Run 02 failed in detailed placement (DPL-0033) and led to soft blockages.
 Run 03 ended at a drop of 1.96% on VDD and 2.42% on VSS at the slow corner,

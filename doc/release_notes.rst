@@ -1,0 +1,84 @@
+Moorhen-DET 1.0 release notes
+=============================
+
+Release 1.0 of ``moorhen_det`` is the joint two-track max-log-MAP detector
+as an ASAP7 hard macro of 136.080 x 204.120 um, for four instances abutted
+west to east, at 943 ps on ``clk`` and 1886 ps on ``aclk``. Its block is the
+routed database of flow run 11, built from a clean checkout of commit
+ebdff77 by one ``make signoff``.
+
+The block is not signed off. Its ``signoff`` run ends SIGNOFF OPEN: every
+check passes except the two items below, which stand in ``signoff/pending``.
+
+Open items
+----------
+
+=================================== ==============================================================
+Item                                State on the released block
+=================================== ==============================================================
+``clocks`` slew at TT, both modes   81.3 ps against 60 ps on the 20 clock pins of one leaf of
+                                    status registers, whose driver sits 40 um away. Every other
+                                    clock pin is within 60 ps.
+``electrical`` slew at SS, both     352.6 and 341.9 ps against 320 ps on two pins of one long
+modes                               signal net (``_125214_`` to ``place12943``).
+Clock insertion (own report)        322.4 ps at SS against the 300 ps target, within the 350 ps
+                                    limit. Skew is 40.8 ps against a 60 ps target.
+Clock slew at SS (own report)       82.3 ps on the same leaf, against 60 ps.
+Setup margin                        +6.6 ps at SS, short of the +10 ps aimed at.
+=================================== ==============================================================
+
+The ECO stage mends both ``signoff`` items on this block (53.4 ps of clock
+slew at TT, no slew over the limit), but the GDS of that variant lacks 12
+M2 shapes of its database, so it fails ``drc`` and ``lvs`` and is not part
+of the release. Until the cause is found, the released block is the one
+that the flow built.
+
+Contents
+--------
+
+=============================== ================================================================
+Item                            Where
+=============================== ================================================================
+RTL                             ``rtl/``, 16 SystemVerilog files listed in ``design.json``
+Testbench and SRAM models       ``tb/``
+Reference model and vectors     ``model/``, ``tests/cases/``
+Constraints                     ``constraints/``: functional and scan shift modes, flow SDC
+Flow and sign-off               ``flow/``, ``mk/``, ``Makefile``, ``signoff/``
+Hand-off views                  ``make handoff``: GDS, LEF, Liberty at SS, TT and FF with a
+                                min view each, netlist, SPEF, SDC of each mode and corner
+Pin order                       ``doc/pin_order.txt``
+Documents                       specification, interface, integration notes, design review
+Run records                     ``runs/``, with ``runs/signoff.csv`` from the release sign-off
+=============================== ================================================================
+
+The views are built, not committed. ``make signoff`` from a clean checkout
+rebuilds the block, and ``make handoff`` then writes every view into
+``build/handoff``.
+
+Main figures
+------------
+
+================================ ====================================================
+Figure                           Run 11
+================================ ====================================================
+Setup, hold                      +6.6 ps at SS, +10.1 ps at FF (worst of all corners)
+Clock insertion and skew at SS   322.4 ps and 40.8 ps
+Port skew on ``clk``             22.2 ps against 47.2 ps
+Cells                            81,399 synthesized
+Utilization                      56.9% of the core
+Power at full load, TT           72.9 mW, 30.7 mW of it SRAM
+Static IR drop                   2.75% on the worse rail
+Liberty against extraction       within 1.6 ps at SS and 1.1 ps at TT and FF
+Two abutted instances, views     SS setup 589.9 ps, hold 179.5 ps; FF 762.0 and 81.4 ps
+DRC, LVS, routing                clean (DRC deck on 59 of 294 windows)
+================================ ====================================================
+
+Changes since run 10
+--------------------
+
+Synthesis keeps every flop's RTL name, so the ``rtl`` check proves all
+6,466 registers. The clock rule keeps minimum width and doubles the spacing
+on M5 and M6, which the ASAP7 deck allows, and the clock port nets keep the
+default rule. The clock tree cuts its wires at 60 um, and skew at SS fell
+from 98.7 to 40.8 ps. The flow budgets ``scan_en`` at the clock edge, so its
+repair no longer chases paths that no sign-off mode times.

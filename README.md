@@ -13,64 +13,61 @@ RAM).
 
 ![Routed block](doc/images/routed_block.png)
 
-The routed block of flow run 09 (`flow/scripts/block_picture.py`, 0.3 um a
+The routed block of flow run 11 (`flow/scripts/block_picture.py`, 0.3 um a
 pixel): SRAMs in blue (alpha RAMs in the north corners, window RAMs on the
 west edge, predictor RAM in the south-east), standard cells in grey, and one
 line for each M8 and M9 supply strap (VDD red, VSS green). The clock network
-of the same block is in `doc/images/routed_clock.png`.
+of run 09's block is in `doc/images/routed_clock.png`.
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review of the plan is `doc/design_review.rst`, and
-the integration notes are `doc/integration.rst`.
+the integration notes are `doc/integration.rst` and the release notes
+`doc/release_notes.rst`.
 
 ## Status
 
-The design is **not signed off**. The RTL is complete at full size and
-passes its testbench bit-exactly against the reference model. The block has
-been taken to GDS with its own clock tree and through the whole `signoff`
-run in both modes at SS, TT and FF twice. What still fails is listed in
-`signoff/pending`. Release 1.0 has not been made.
+Release 1.0 is the routed block of flow run 11, built by one `make signoff`
+from a clean checkout of commit ebdff77. It is **not signed off**: its
+`signoff` run ends SIGNOFF OPEN, because two misses remain and stand in
+`signoff/pending`. One leaf of 20 clock pins has 81.3 ps of slew at TT
+against 60 ps, and one long signal net is over the 320 ps slew limit at SS
+on two pins. The ECO stage mends both on the same block, but the GDS of its
+variant lacks 12 M2 shapes of its database, so that variant fails `drc` and
+`lvs` and is not released. The release notes are `doc/release_notes.rst`,
+and the run is recorded in `runs/11_release_run.rst`.
 
 The outline fixed at the RTL freeze is a die of 136.080 x 204.120 um
 (27,777 um2, aspect 1.5) and a core of 133.920 x 199.800 um.
 
-Two routed blocks have been signed off, and neither passes. Flow run 09 on
-the RTL of commit 9281cae (`build/signoff_full2`, configuration of commit
-4e5533b) ended SIGNOFF OPEN with 24 checks passed, and its routing, DRC and
-LVS are clean. Run 10 carries the fixes of every class that run 09 left
-open. Its block, with the scan port names mended by the names-only ECO
-(`make eco-rename`, variant `names`), ended SIGNOFF FAIL with 21 checks
-passed (`build/signoff_names`, configuration of commit 28534bb). Its hold,
-port buffers, structure and parasitics pass, but the double-width clock
-rule left 6 router markers and an M5 width fault, and leaf trimming left
--9.2 ps of setup (`runs/10_closure_run.rst`). The table gives both runs
-where they differ. Figures of own scripts name their commit.
+Figures are from run 11's block (commit ebdff77) and its `signoff` run
+(`build/signoff_release`, configuration and open items of commit f42aa80) unless the table
+names another source. Own scripts ran on the same block.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
 | Throughput | 2 bits per cycle, 2.12 Gb/s | 2.000 bits per cycle, 2.121 Gb/s at 943 ps | `signoff` bench, goals |
 | LLRs against the model | bit-exact | every LLR of 12 runs equal, on RTL and both netlists | `signoff` bench, gatesim |
 | West-to-east pass-through | at most 3 cycles, registered at both edges | 2 `clk` cycles, compared every cycle by the bench | `signoff` bench |
-| Port budgets | lanes 330 ps, north 470 ps, AXI 945 ps | timed as port delays in both modes; no port path among the setup and hold misses below | `signoff` slack, run 09 |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 (commit 53a9a16) | `signoff` mutants |
+| Port budgets | lanes 330 ps, north 470 ps, AXI 945 ps | timed as port delays in both modes at SS, TT and FF, all met; port skew 22.2 ps on `clk` against 47.2 ps | `signoff` slack, clocks |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | `signoff` mutants |
 | Coverage | 90% of lines and branches | 99.7% of lines, 98.8% of branches | `signoff` coverage |
-| Cells | about 50,000, limit 100,000 | run 09: 81,418 synthesized; run 10: 84,622 synthesized, 94,513 placed (taps and fill aside) | `signoff` size, placement |
-| Setup at SS, 943 ps | 0 | run 09: -1.6 ps on 2 of 13,450 endpoints; run 10: -9.2 ps on 14 of 13,834 (func); +2.5 ns in shift | `signoff` slack |
-| Hold at SS and FF | 0 | run 09: -5.9 ps (SS), -4.4 ps (FF) on scan endpoints; run 10: +1.7 ps | `signoff` slack |
-| Clock insertion | 300 ps target, 350 limit | run 09: 315.6 ps SS, 249.4 TT, 211.8 FF; run 10: 319.3 ps SS, 235.5 TT, 207.9 FF | `make clock-report` |
-| Clock skew | 60 ps target, 80 limit | run 09: 75.4 ps SS (`signoff`: 67.9 ps); run 10: 98.7 ps SS, 60.6 TT, 56.7 FF (`signoff`: 78.5 ps, port skew 55.6 ps against 47.2) | `make clock-report`, `signoff` clocks |
-| Clock pin slew | 60 ps | run 09: 100.7 ps at TT on 165 pins; run 10: 141.9 ps at TT on 20 pins, up to 232.8 ps at the SRAM clock buffers (commit 6bed87e) | `signoff` clocks, `make clock-report` |
-| `aclk` against `clk` at crossings | equal insertion | 304.6 ps launch into 294.8 ps capture at SS | `make clock-report`, run 09 |
-| Utilization, aspect | 52% at start, 1.5 | run 09: 56.3%; run 10: 58.9% routed; 136.080 x 204.120 um | `signoff` placement, `make check-floorplan` |
-| DRC, LVS, routing | clean | run 09: clean; run 10: LVS passed, 6 router markers (Rect_Only on M5) and 14 M5.W.3 markers from the clock rule | `signoff` drc, lvs, routing |
-| Static IR drop | 3% per rail | 2.75% (19.3 mV) at the bump sites, runs 09 and 10 | `signoff` ir |
-| Power at full load | none | run 09: 71.5 mW at TT; run 10: 74.4 mW, 30.7 mW of it SRAM | `signoff` power |
-| SLVT share | at most 32% | run 09: 22.7%; run 10: 27.1% | `make slvt` |
-| Idle power | at most 15% of full load | run 09: 7.50%; run 10: 7.94% (3.4 mW idle against 42.6 mW, standard cells) | `checks/idle_power.sh` |
-| Liberty against extraction | within 10 ps | run 10: within 1.6 ps on every port at SS, TT and FF, arrivals and slews, scan ports within 1.1 ps (run 09: 10.9 ps on two unbuffered scan inputs) | `make check-liberty` |
-| Two abutted instances | close setup and hold at SS and FF | run 10, views: setup 526.8 ps, hold 228.8 ps at SS; 743.7 and 88.3 ps at FF; flat within 0.7 ps | `make pair-timing` |
-| Abutment of four instances | every lane pin joined, no short or spacing fault | 312 of 312 lane pins joined, rows and straps aligned, runs 09 and 10 | `make check-abutment` |
-| Scan chains | 7 on `clk` within 2%, 1 on `aclk` | run 09: 891 to 892 flops on `clk`; run 10: 918 to 919; 154 on `aclk`; shift simulation passed on both | `make check-scan scan-sim` |
+| Cells | about 50,000, limit 100,000 | 81,399 synthesized, 77,176 routed as `signoff` counts logic cells | `signoff` size, placement |
+| Setup at SS, 943 ps | 0 | +6.6 ps (func); +2.5 ns in shift | `signoff` slack |
+| Hold at SS, TT and FF | 0 | +10.1 ps (FF), +22.4 ps (TT), +26.1 ps (SS) | `signoff` slack |
+| Clock insertion | 300 ps target, 350 limit | 322.4 ps SS, 248.1 TT, 208.4 FF | `make clock-report` |
+| Clock skew | 60 ps target, 80 limit | 40.8 ps SS, 38.7 TT, 40.6 FF (`signoff`: 38.4 ps) | `make clock-report`, `signoff` clocks |
+| Clock pin slew | 60 ps | 81.3 ps at TT on the 20 pins of one leaf, all others within 60 ps; 53.4 ps after the ECO | `signoff` clocks, `make clock-report` |
+| `aclk` against `clk` at crossings | equal insertion | 310.9 ps launch into 296.5 ps capture at SS | `make clock-report` |
+| Utilization, aspect | 52% at start, 1.5 | 56.9% routed; 136.080 x 204.120 um | `signoff` placement, `make check-floorplan` |
+| DRC, LVS, routing | clean | clean (the deck on 59 of 294 windows) | `signoff` drc, lvs, routing |
+| Static IR drop | 3% per rail | 2.75% (19.3 mV) at the bump sites | `signoff` ir |
+| Power at full load | none | 72.9 mW at TT, 30.7 mW of it SRAM | `signoff` power |
+| SLVT share | at most 32% | 27.4% | `make slvt` |
+| Idle power | at most 15% of full load | 8.61% (3.55 mW idle against 41.30 mW, standard cells) | `checks/idle_power.sh` |
+| Liberty against extraction | within 10 ps | within 1.6 ps at SS and 1.1 ps at TT and FF on every port | `make check-liberty` |
+| Two abutted instances | close setup and hold at SS and FF | views: setup 589.9 ps, hold 179.5 ps at SS; 762.0 and 81.4 ps at FF; flat within 0.7 ps | `make pair-timing` |
+| Abutment of four instances | every lane pin joined, no short or spacing fault | 312 of 312 lane pins joined, rows and straps aligned | `make check-abutment` |
+| Scan chains | 7 on `clk` within 2%, 1 on `aclk` | 891 to 892 flops on `clk`, 154 on `aclk`; shift simulation passed | `make check-scan scan-sim` |
 | Reset with X | no unknown control output | none | `make xprop` |
 
 ### Closed
@@ -82,23 +79,28 @@ where they differ. Figures of own scripts name their commit.
 - Bit-exact Python model with its tests and the test vectors.
 - Full-size RTL at `NCTX` = 4, chosen by trial synthesis at 4 and 8.
 - Testbench of twelve runs, passing `signoff` bench, coverage and mutants.
-  The `aclk` strobe phase mutant is now caught, and the done-bank mutant is
+  The `aclk` strobe phase mutant is caught, and the done-bank mutant is
   proved equivalent (`tests/formal`, in CI).
-- Constraints of both modes and the flow to GDS on the designed floorplan.
-  Stages are rebuilt when the content of their inputs changes, and each
-  stage has its own settings file (`flow/config/`).
-- Own clock tree (`flow/scripts/clock_tree.tcl`): trunk to the die centre,
-  unit gates at its end, SRAMs on the register tree, `aclk` built to the
-  `clk` insertion delay, no leaf over 24 clock pins, and the clock rule
-  `clock_2w2s` (double width and spacing on M5 and M6) on every clock net.
-- Scan port buffers are placed at the pins by the stitching script, and
-  run 10 passes the port buffer check. With the names-only ECO
-  (`make eco-rename`) its hold passes in both modes at SS, TT and FF.
 - A proof on the whole macro shows that every coefficient sample of a valid
   step comes from a valid bank. With the bank-level proof, the word write
   enable mutant cannot change an LLR (`tests/formal`, in CI). One step of
   that argument, that values of steps that are not valid never reach an
   LLR, is read from the RTL and not proved.
+- Constraints of both modes and the flow to GDS on the designed floorplan.
+  Stages are rebuilt when the content of their inputs changes, and each
+  stage has its own settings file (`flow/config/`).
+- Synthesis keeps the RTL name of every flop, and the `rtl` check proves
+  all 6,466 registers of run 11 equal to the RTL (run 10: 336 differed).
+- Own clock tree (`flow/scripts/clock_tree.tcl`): trunk to the die centre,
+  unit gates at its end, SRAMs on the register tree, `aclk` built to the
+  `clk` insertion delay, no leaf over 24 clock pins, clock wires cut at
+  60 um, and the rule `clock_1w2s` (double spacing on M5 and M6) on every
+  clock net below the ports. Skew is 40.8 ps at SS (run 10: 98.7 ps).
+- Setup, hold, port skew, port buffers, routing, DRC and LVS pass on run 11.
+- The ECO stage (`make eco`) changes only what a block needs, keeps the
+  wires of untouched nets and routes in rounds. On run 10's block it took
+  setup from -9.2 to +2.1 ps, and on run 11's it mended the clock slew and
+  the two slew pins and routed clean.
 - Own scripts, each run on the routed block: clock report with insertion,
   skew and clock pin slew at every corner, scan chain trace and shift
   simulation through all eight chains, Liberty views at SS, TT and FF with
@@ -110,33 +112,21 @@ where they differ. Figures of own scripts name their commit.
 
 ### Open
 
-- Run 10's sign-off misses (`signoff/pending`): setup -9.2 ps and port
-  skew at SS from leaf trimming, clock pin slew at TT on one long leaf, 6
-  router markers and an M5 width fault from the double-width clock rule,
-  and 336 registers in the `rtl` check. Synthesis keeps most array element
-  names now, but not all.
-- Seven clock tree trials on run 10's placement found a stage that meets
-  60 ps of clock slew at SS on placement parasitics with no loss of
-  insertion or skew (a 60 um wire cut after the SRAMs are joined, the
-  gates' clock nets split at six, and a second cut). It is in the flow from
-  commit 45c7180, together with the default routing rule on the clock port
-  nets and scan port names without brackets, and none of it has been routed.
-  The clock rule's M5 width still breaks M5.W.3, and the next run needs a
-  width that is not an even multiple of the minimum, or none.
-- The ECO stage (`make eco`) now edits only what a block needs, holds the
-  wires of untouched nets while it routes, and frees only the held nets at
-  the remaining markers for a further round. It routes clean on the flow's
-  small example block (`gcd`). On run 09's block its one held-wire route
-  left 7 markers, before the rounds existed, and the rounds have not run
-  on our block yet. It is not part of `make signoff`.
-- Clock insertion (319.3 ps) and skew (98.7 ps, over its 80 ps limit) at SS
-  on run 10, against targets of 300 and 60 ps.
+- The two sign-off misses of `signoff/pending`: clock pin slew at TT on one
+  leaf (81.3 ps on 20 pins) and slew at SS on one long net (352.6 ps on
+  two pins, limit 320 ps).
+- The ECO stage's variant of run 11 (`eco`) passes 25 checks and fails only
+  `drc` and `lvs`, on 12 M2 shapes of the database that its GDS lacks. The
+  cause is not found yet. The stage puts back the router's minimum-area
+  patches that extraction drops, and those shapes are the first suspects.
+- Clock insertion is 322.4 ps at SS against the 300 ps target, within the
+  350 ps limit. Our own clock report also fails its 60 ps slew at SS on
+  the same leaf (82.3 ps).
+- Setup slack at SS is +6.6 ps, short of the +10 ps aimed at.
 - The hand-off GDS draws each pin shape on its metal layer, which the
   flow's GDS leaves on the pin layer only. The GDS that `signoff` checks is
   the flow's.
-- The flow SDC times `scan_en` into the clock gate test enables at the
-  functional period, which neither sign-off mode does. It holds the worst
-  setup slack of the flow's repair at about -20 ps on those pins.
+- The DRC deck of `signoff` ran on 59 of the die's 294 windows.
 - The scan shift simulation takes about 13 minutes in Icarus, and the
   kit's flop models needed a 10 ps clock-to-output delay to shift
   correctly behind the clock tree (`tests/scan/scan_flop_delay.v`).
@@ -176,5 +166,6 @@ machine.
 
 `make signoff` is the whole run outside CI: the flow to GDS, every check of
 the command in both modes, and the own scripts (`make own-checks`). In run
-10, global placement took 29 minutes, global routing with its timing repair
-86 minutes, and detailed routing more than an hour at eight threads.
+11 at twelve threads, synthesis took 11 minutes, global placement 19, the
+clock tree 7, global routing with its timing repair 54 and detailed routing
+2 h 40 min. The sign-off command took 28 minutes at ten threads.
