@@ -24,9 +24,6 @@ include mk/stamps.mk
 .PHONY: synth floorplan global-place place cts route finish clock-report eco picture handoff signoff own-checks slvt idle-power xprop ci-flow ci-checks early check-floorplan check-constraints \
 	check-placement ir channel timing die-size clean-synth
 
-# Date test, for the ECO stage
-stale = test ! -e $(1) || test -n "$$(find $(2) -newer $(1))"
-
 # Each stage is run only when its stamp differs (mk/stamps.mk). The flow's
 # do- targets skip its own date checks, which would otherwise start again
 # from synthesis whenever a checkout makes the RTL newer than the results.
@@ -90,14 +87,15 @@ picture:
 	openroad -no_splash -python -exit flow/scripts/block_picture.py $(ODB) build/routed_block.png
 	test -s build/routed_block.png
 
-# The whole sign-off: the flow to GDS, the command in every mode and corner,
-# then the project's own scripts on the final block
+# The whole sign-off: the flow to GDS, the ECO stage on the routed block
+# (mk/eco.mk), the command in every mode and corner on the ECO's block, then
+# the project's own scripts on that block
 SIGNOFF_FULL = $(CURDIR)/build/signoff_full
 
 signoff:
-	$(MAKE) --no-print-directory finish
-	signoff run signoff/moorhen_det.toml -j $(NUM_CORES) --out $(SIGNOFF_FULL) || true
-	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory eco
+	signoff run signoff/moorhen_det.toml -D variant=$(ECO_VARIANT) -j $(NUM_CORES) --out $(SIGNOFF_FULL) || true
+	$(MAKE) --no-print-directory own-checks FLOW_VARIANT=$(ECO_VARIANT)
 
 own-checks:
 	status=0; \

@@ -2,9 +2,10 @@
 # changed nets and fill, then the final report and GDS of the ECO variant
 ECO_SOURCE_VARIANT ?= base
 ECO_VARIANT ?= eco
-ECO_SOURCE = $(WORK_HOME)/results/asap7/moorhen_det/$(ECO_SOURCE_VARIANT)/6_1_fill.odb
+ECO_SOURCE_RESULTS = $(WORK_HOME)/results/asap7/moorhen_det/$(ECO_SOURCE_VARIANT)
+ECO_SOURCE = $(ECO_SOURCE_RESULTS)/6_1_fill.odb
 ECO_RESULTS = $(WORK_HOME)/results/asap7/moorhen_det/$(ECO_VARIANT)
-ECO_INPUTS = flow/scripts/eco_repair.tcl flow/scripts/eco_util.tcl
+ECO_INPUTS = flow/config.mk $(addprefix flow/scripts/,eco_repair.tcl eco_util.tcl eco_extract.tcl)
 ECO_SETUP_MARGIN ?= 0
 ECO_HOLD_MARGIN ?= 5
 
@@ -14,22 +15,35 @@ ECO_HOLD_MARGIN ?= 5
 ECO_ROUTE_ROUNDS ?= 3
 ECO_ROUTE_ITERATIONS ?= 4
 
+ECO_SETTINGS = DONT_USE_CELLS=$(DONT_USE) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) \
+	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
+
 # Every round of the route is a session of its own (flow/scripts/eco_repair.tcl)
 ECO_RUN = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl \
 	MOORHEN_ECO_SOURCE=$(ECO_SOURCE) MOORHEN_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	MOORHEN_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) MOORHEN_ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) \
 	MOORHEN_ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
 
-eco:
+.PHONY: eco eco-run
+
+# A stage like the others (mk/stamps.mk): its stamp lies beside the source
+# block's results, it follows the finish stage's stamp and the filled
+# database, and its result is the ECO variant's GDS.
+eco: finish
 	test -n "$(ECO_VARIANT)" && test "$(ECO_VARIANT)" != "$(ECO_SOURCE_VARIANT)" || \
 	  { echo "eco: ECO_VARIANT must name a variant of its own"; exit 1; }
-	test -e $(ECO_SOURCE) || { echo "eco: no routed block $(ECO_SOURCE), run make finish first"; exit 1; }
-	if $(call stale,$(ECO_RESULTS)/6_1_fill.odb,$(ECO_SOURCE) $(ECO_INPUTS)); then \
-	  rm -rf $(ECO_RESULTS); \
-	  round=1; \
-	  while $(ECO_RUN) RUN_LOG_NAME_STEM=eco_repair_$$round run && test -e $(ECO_RESULTS)/eco_round.tcl; do \
-	    round=$$((round + 1)); done; \
-	  test -e $(ECO_RESULTS)/6_1_fill.odb; fi
+	@+MOORHEN_ADOPT=$(ADOPT) bash mk/stage.sh $(ECO_SOURCE_RESULTS) eco_$(ECO_VARIANT) \
+		../$(ECO_VARIANT)/6_final.gds finish 6_1_fill.odb '$(ECO_SETTINGS)' $(ECO_INPUTS) -- \
+		$(MAKE) --no-print-directory eco-run
+
+eco-run:
+	test -e $(ECO_SOURCE) || { echo "eco: no routed block $(ECO_SOURCE)"; exit 1; }
+	rm -rf $(ECO_RESULTS)
+	round=1; \
+	while $(ECO_RUN) RUN_LOG_NAME_STEM=eco_repair_$$round run && test -e $(ECO_RESULTS)/eco_round.tcl; do \
+	  round=$$((round + 1)); done; \
+	test ! -e $(ECO_RESULTS)/eco_round.tcl && test -e $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds
 
 # Names-only ECO: the scan port cells of a block stitched before their names

@@ -2,9 +2,10 @@ include = "signoff/moorhen_det.limits.toml"
 design = "design.json"
 patience = 4
 
-# An ECO's block is judged with -D variant=NAME
+# The block that the flow signs off is the ECO stage's (mk/eco.mk); the
+# routed block before it is judged with -D variant=base
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/asap7/moorhen_det/base/1_2_yosys.v"

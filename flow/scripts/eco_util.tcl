@@ -52,16 +52,30 @@ proc rename_scan_port_cells {} {
 }
 
 # The block's own extraction, read back at every corner of the flow.
-# Extraction orders every wire again and drops the router's minimum-area
-# patches on the way (147,997 on run 10's block), so the patches are taken
-# before and put back after.
+# Extraction orders every wire of the database again: it drops the router's
+# minimum-area patches, and it joins collinear segments into one path whose
+# end point keeps a zero extension. The GDS, streamed from the DEF, then
+# ends such a wire where the database does not (12 M2 shapes of run 11's
+# ECO were missing from its GDS). So the block is extracted in a session of
+# its own, from a copy of the database, and this session's wires stay as
+# the router wrote them.
 proc extracted_parasitics {label} {
-  set patches [wire_patches]
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  restore_patches $patches
+  set odb $::env(RESULTS_DIR)/eco_extract_$label.odb
   set spef $::env(RESULTS_DIR)/eco_$label.spef
-  write_spef $spef
+  set log $::env(LOG_DIR)/eco_extract_$label.log
+  write_db $odb
+  file delete $spef
+  set ::env(MOORHEN_EXTRACT_ODB) $odb
+  set ::env(MOORHEN_EXTRACT_SPEF) $spef
+  if {[catch {exec $::env(OPENROAD_EXE) -no_splash -exit \
+                 $::env(MOORHEN_FLOW)/scripts/eco_extract.tcl >& $log} message]} {
+    utl::error FLW 977 "Extraction ($label) failed, see $log: $message"
+  }
+  file delete $odb
+  if {![file exists $spef] || [file size $spef] == 0} {
+    utl::error FLW 974 "Extraction ($label) wrote no parasitics, see $log"
+  }
+  utl::info FLW 973 "Extraction ($label) in a session of its own: $spef"
   if {[env_var_exists_and_non_empty CORNERS]} {
     foreach corner $::env(CORNERS) {
       read_spef -corner $corner $spef
@@ -69,67 +83,6 @@ proc extracted_parasitics {label} {
   } else {
     read_spef $spef
   }
-}
-
-# Minimum-area patches of a wire, each as {layer x y x1 y1 x2 y2}: the
-# point the patch hangs on and its offsets from it
-proc net_patches {wire} {
-  set decoder [odb::dbWireDecoder]
-  set patches {}
-  $decoder begin $wire
-  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-    if {$opcode == $::odb::dbWireDecoder_RECT} {
-      set index [$decoder getJunctionId]
-      lappend patches [list [$decoder getLayer] {*}[$wire getCoord $index] \
-        {*}[lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]]
-    }
-  }
-  return $patches
-}
-
-proc wire_patches {} {
-  set patches [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    set wire [$net getWire]
-    if {![$net isSpecial] && $wire ne "NULL"} {
-      set found [net_patches $wire]
-      if {[llength $found] > 0} {
-        dict set patches [$net getName] $found
-      }
-    }
-  }
-  return $patches
-}
-
-# Patches that a wire no longer has are appended as paths of their own, as
-# the router writes them.
-proc restore_patches {patches} {
-  set block [ord::get_db_block]
-  set encoder [odb::dbWireEncoder]
-  set restored 0
-  dict for {name records} $patches {
-    set wire [[$block findNet $name] getWire]
-    set present [net_patches $wire]
-    set missing {}
-    foreach record $records {
-      if {$record ni $present} {
-        lappend missing $record
-      }
-    }
-    if {[llength $missing] == 0} {
-      continue
-    }
-    $encoder append $wire
-    foreach record $missing {
-      lassign $record layer x y x1 y1 x2 y2
-      $encoder newPath $layer ROUTED
-      $encoder addPoint $x $y
-      $encoder addRect $x1 $y1 $x2 $y2
-      incr restored
-    }
-    $encoder end
-  }
-  utl::info FLW 977 "$restored minimum-area patches put back after extraction"
 }
 
 proc slack_summary {label} {
