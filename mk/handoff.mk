@@ -1,5 +1,5 @@
-# Hand-off views of the final block. The ECO's detailed route does not yet
-# converge (run 09), so the final block is the flow's own.
+# Hand-off views of the final block, of the variant given (make signoff
+# passes FLOW_VARIANT=eco, the ECO stage's block).
 FINAL = $(RESULTS)
 HANDOFF = $(CURDIR)/build/handoff
 TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef

@@ -106,7 +106,9 @@ do-3_3_place_gp: ; @$(call result,3_3_place_gp.odb,global_place)
 do-3_place: ; @$(call result,3_place.odb,place)
 do-4_cts: ; @$(call result,4_cts.odb,cts)
 do-route: ; @$(call result,5_route.odb,route)
-do-gds: ; @$(call result,6_final.gds,finish)
+do-gds: ; @$(call result,6_final.gds,$(if $(filter base,$(FLOW_VARIANT)),finish,eco))
+# The filled block, and each route round of the ECO (a run of eco_repair.tcl)
+do-finish run: ; @test "$@" != "$(FAIL)" && mkdir -p $(RESULTS) && echo "$@ $$(date +%s%N)" > $(RESULTS)/6_1_fill.odb
 .DEFAULT: ; @:
 EOF
 
@@ -224,6 +226,22 @@ else
   echo "PASS ADOPT=1 without a routed result: make failed, ran []"
 fi
 check "after the failed ADOPT=1" "route finish" "$scratch/second" finish
+
+# The ECO stage follows the finish stage and its own scripts and settings
+check "ECO stage" "eco/eco" "$scratch/second" eco
+check "ECO stage again" "" "$scratch/second" eco
+echo "# Edited" >> "$scratch/second/flow/scripts/eco_util.tcl"
+check "ECO script" "eco/eco" "$scratch/second" eco
+check "ECO setting" "eco/eco" "$scratch/second" eco ECO_HOLD_MARGIN=7
+check "ECO setting back" "eco/eco" "$scratch/second" eco
+echo "export GLOBAL_ROUTE_ARGS = -verbose -congestion_iterations 10" >> "$scratch/second/flow/config/route.mk"
+check "route setting before the ECO" "route finish eco/eco" "$scratch/second" eco
+if flow_make "$scratch/second" FAIL=run ECO_HOLD_MARGIN=6 eco; then
+  fail "failing ECO round: make passed"
+else
+  echo "PASS failing ECO round: make failed"
+fi
+check "after the failed ECO round" "eco/eco" "$scratch/second" eco ECO_HOLD_MARGIN=6
 
 if [ $failures -ne 0 ]; then
   echo "FAIL: $failures stamp checks failed"
