@@ -99,7 +99,7 @@ signoff:
 
 own-checks:
 	status=0; \
-	for target in clock-report check-scan scan-sim handoff check-liberty pair-timing \
+	for target in clock-report check-scan scan-sim handoff check-liberty pair-timing scan-port-timing \
 	    check-floorplan slvt idle-power xprop picture; do \
 	  $(MAKE) --no-print-directory $$target ODB=$(FINAL)/6_final.odb SPEF=$(FINAL)/6_final.spef \
 	    || { echo "own check $$target failed"; status=1; }; \

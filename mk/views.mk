@@ -30,7 +30,7 @@ PAIR_TOLERANCE ?= 10
 VIEWS_ENV = MOORHEN_ODB=$(ODB) MOORHEN_SPEF=$(SPEF) MOORHEN_VIEWS=$(VIEWS) \
 	MOORHEN_LIBERTY_SDC=$(LIBERTY_SDC)
 
-.PHONY: liberty check-liberty pair-timing
+.PHONY: liberty check-liberty pair-timing scan-port-timing
 
 # Each corner gets its view and a companion for min analysis, to be read with
 # read_liberty -max and -min.
@@ -70,3 +70,9 @@ pair-timing:
 	  done; \
 	done; \
 	exit $$status
+
+# Scan port timing of the views for the integration notes: scan_in hold,
+# scan_out earliest and latest at 10 fF
+scan-port-timing:
+	$(PYTHON_EXE) flow/scripts/scan_port_timing.py $(VIEWS) > $(VIEWS)/scan_port_timing.rpt; \
+	status=$$?; cat $(VIEWS)/scan_port_timing.rpt; exit $$status
