@@ -6,7 +6,12 @@ ECO_SOURCE_RESULTS = $(WORK_HOME)/results/asap7/moorhen_det/$(ECO_SOURCE_VARIANT
 ECO_SOURCE = $(ECO_SOURCE_RESULTS)/6_1_fill.odb
 ECO_RESULTS = $(WORK_HOME)/results/asap7/moorhen_det/$(ECO_VARIANT)
 ECO_INPUTS = flow/config.mk $(addprefix flow/scripts/,eco_repair.tcl eco_util.tcl eco_extract.tcl)
-ECO_SETUP_MARGIN ?= 0
+# Setup is repaired to 12 ps. The routed block is to keep at least 10 ps of
+# setup at SS, since the Liberty views and the two-instance timing inherit
+# it and the sign-off's record allows 2% of the period between runs. The
+# ECO's own extraction read the same 6.6 ps as the sign-off on run 11's
+# block.
+ECO_SETUP_MARGIN ?= 12
 ECO_HOLD_MARGIN ?= 5
 
 # Each round is a full detailed route. Past the fourth iteration the router

@@ -185,6 +185,62 @@ if {$round == 1} {
   }
   utl::info FLW 975 "$moved_drivers leaf drivers moved"
 
+  # Clock nets above the leaves
+  # One buffer of the tree can drive leaf buffers over a wide area (run 11:
+  # a BUFx12f driving 16 BUFx8 over 35 um, 61.6 ps at 8 of their inputs at
+  # the slow corner, 44 um of path from the buffer to the farthest). Such a
+  # driver moves to the centre of its sinks and takes the next larger
+  # buffer: the larger buffer alone left 61.1 ps on 3 pins, since the wire
+  # dominates. The leaves of registers are left to the steps above.
+  set buffer_sizes {BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  set upsized 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [dict exists $leaves [$net getName]]} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set worst 0.0
+    set sinks 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+        if {[llength $pin] == 1} {
+          set worst [expr {max($worst, [get_property $pin slew_max])}]
+          incr sinks
+          lassign [$iterm getAvgXY] found x y
+          incr sum_x $x
+          incr sum_y $y
+        }
+      }
+    }
+    if {$worst <= 60.0} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_.*)$} $master match size suffix]
+        || [set index [lsearch -exact $buffer_sizes $size]] < 0} {
+      utl::warn FLW 953 [format "%s: %d sinks at up to %.1f ps, driver %s is no clock buffer" \
+        [$net getName] $sinks $worst $master]
+      continue
+    }
+    set larger [lindex $buffer_sizes [expr {min($index + 1, [llength $buffer_sizes] - 1)}]]$suffix
+    if {$larger ne $master} {
+      replace_cell [$inst getName] $larger
+    }
+    $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+    $inst setPlacementStatus PLACED
+    incr upsized
+    utl::info FLW 951 [format "%s: %d sinks at up to %.1f ps, %s from %s to %s, moved to their centre" \
+      [$net getName] $sinks $worst [$inst getName] $master $larger]
+  }
+  utl::info FLW 952 "$upsized clock net drivers moved and upsized"
+
   # Slew and capacitance
   # The flow repairs them on estimated wires, and the extracted block can
   # still break the 320 ps slew limit on a long net (run 11: 2 pins at SS).
