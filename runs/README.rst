@@ -30,6 +30,9 @@ Run                                   Stage reached       WNS (ps)   TNS (ps)   
 10 ECO in rounds (``eco10``)          GDS                 +2.1 [6]_  0          +5.4 [6]_  0        0 [7]_  2 cells added
 11 Release run, clean checkout        GDS, sign-off       +6.6       0          +10.1      0        0       11,329 um2
 11 ECO (``eco``)                      GDS, sign-off       +6.8 [6]_  0          +7.8 [6]_  0        12 [8]_ 2 cells added
+12 ECO in ``make signoff``            GDS, sign-off       +6.6       0          +7.8       0        0       2 cells added
+12 Trial ``eco_b``, setup to 12 ps    GDS                 +11.9 [6]_ 0          +7.8 [6]_  0        0 [7]_  2 cells added
+13 ``make signoff``, clean checkout   GDS, SIGNOFF PASS   +11.9      0          +7.8       0        0       11,329 um2 [9]_
 ===================================== =================== ========== ========== ========== ======== ======= ================
 
 .. [1] Without wires, before placement.
@@ -43,6 +46,8 @@ Run                                   Stage reached       WNS (ps)   TNS (ps)   
 .. [7] Router markers after the second round.
 .. [8] Shapes of the database missing from the GDS (``gds/wires`` of ``drc`` and
    ``lvs``); the router left none.
+.. [9] ``signoff`` cell area after the ECO stage, which added 2 buffers and
+   resized 4 cells.
 
 Run 02 failed in detailed placement (DPL-0033) and led to soft blockages.
 Run 03 ended at a drop of 1.96% on VDD and 2.42% on VSS at the slow corner,
@@ -51,9 +56,11 @@ repaired only after the clock tree, so the negative hold figures are
 expected at this stage.
 
 The databases of the latest run are under
-``build/flow/results/asap7/moorhen_det/base``, the reports of this page
-under ``build/flow/reports/asap7/moorhen_det/base`` (``3_place_timing.rpt``,
-``timing_moorhen_det_func.rpt``, ``ir/`` and ``channel/``).
+``build/flow/results/asap7/moorhen_det/base`` (the flow's stages) and
+``.../eco`` (the ECO stage, the block that is signed off), the reports of
+this page under ``build/flow/reports/asap7/moorhen_det/base``
+(``3_place_timing.rpt``, ``timing_moorhen_det_func.rpt``, ``ir/`` and
+``channel/``) and ``.../eco`` (``eco_changes.rpt``, the clock reports).
 
 ``signoff.csv`` holds the main figures of the latest whole ``signoff`` run.
 It is written by ``signoff run signoff/moorhen_det.toml --record``, and the
