@@ -143,9 +143,13 @@ check-constraints:
 check-constraints-%:
 	$(MAKE) --no-print-directory check-constraints SDC_FILES=constraints/moorhen_det_$*.sdc
 
+# The synthesis report lies with the variant that ran synthesis: the ECO
+# stage's source for the ECO variant.
+SYNTH_STAT = $(WORK_HOME)/reports/asap7/moorhen_det/$(if $(filter $(ECO_VARIANT),$(FLOW_VARIANT)),$(ECO_SOURCE_VARIANT),$(FLOW_VARIANT))/synth_stat.txt
+
 check-floorplan:
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/check_floorplan.py \
-		RUN_LOG_NAME_STEM=check_floorplan MOORHEN_ODB=$(ODB) run
+		RUN_LOG_NAME_STEM=check_floorplan MOORHEN_ODB=$(ODB) MOORHEN_SYNTH_STAT=$(SYNTH_STAT) run
 
 FIXED_ONLY ?= 0
 

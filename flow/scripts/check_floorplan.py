@@ -103,7 +103,9 @@ macro_area = sum(um(m.getMaster().getWidth()) * um(m.getMaster().getHeight()) fo
 tap_area = sum(um(t.getMaster().getWidth()) * um(t.getMaster().getHeight()) for t in taps)
 core_area = (core_right - core_left) * (core_top - core_bottom)
 synthesized = 0.0
-stat = os.path.join(environment("REPORTS_DIR"), "synth_stat.txt")
+# Synthesis ran in the flow variant that the ECO stage started from, and the
+# ECO variant has no report of its own: the Makefile names the file.
+stat = environment("MOORHEN_SYNTH_STAT")
 for line in open(stat):
     match = re.match(r"\s+\d+\s+([\d.Ee+-]+)\s+(\S+_ASAP7_75t_(?:L|R|SL))\s*$", line)
     if match:
