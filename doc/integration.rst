@@ -8,10 +8,11 @@ the top. Each instance decodes the lane that its ``CTRL.LANE_SEL`` selects.
 The lane pass-through is two registers deep, so a lane reaches the fourth
 instance's east edge eight ``clk`` edges after it enters the first one.
 
-The block is not signed off, and what still fails is listed in the project
-README (*Moorhen-DET*, Status) and in the release notes. The figures in these
-notes come from the routed block of release 1.0, flow run 11 on commit
-ebdff77.
+The block is signed off (SIGNOFF PASS). The one own target still open, the
+clock insertion delay, is listed in the project README (*Moorhen-DET*,
+Status) and in the release notes. The figures in these notes come from the
+block of release 1.1: run 11's routed block after the ECO stage, flow run 13
+on commit a5966f2, with the own scripts of run 14 on the same block.
 
 Placement and abutment
 ----------------------
@@ -47,7 +48,7 @@ a blockage of another net, when any two other shapes across a seam come closer
 than their layer's largest spacing rule, when a supply strap that reaches the
 seam meets no strap of its net at the same offset, and when facing rows differ
 in orientation or site grid. It also checks that the LEF pins and labels match
-the GDS. On run 11 it passes with all 312 lane pins joined over the three
+the GDS. On run 14 it passes with all 312 lane pins joined over the three
 seams.
 
 Pin order
@@ -70,15 +71,15 @@ other rising edge of ``clk`` and come from the same source, because the paths
 between them are timed as synchronous. The top must balance its tree to the
 ``clk`` and ``aclk`` pins of all four instances, and treat each of those pins
 as a sink whose insertion delay is given below. The table gives the delay
-from the clock pin to the register and SRAM clock pins of run 11 (``make
+from the clock pin to the register and SRAM clock pins of run 13 (``make
 clock-report``, extracted parasitics).
 
 ======= ====== =========== ============ ===========
 Clock   Corner Minimum     Mean         Maximum
 ======= ====== =========== ============ ===========
-clk     SS     281.7 ps    299.5 ps     322.4 ps
-clk     TT     209.4 ps    224.0 ps     248.1 ps
-clk     FF     167.8 ps    181.6 ps     208.4 ps
+clk     SS     281.7 ps    299.8 ps     322.4 ps
+clk     TT     209.4 ps    224.1 ps     248.1 ps
+clk     FF     167.8 ps    181.7 ps     208.4 ps
 aclk    SS     301.3 ps    310.6 ps     319.0 ps
 aclk    TT     221.1 ps    228.7 ps     234.9 ps
 aclk    FF     173.8 ps    181.7 ps     186.6 ps
@@ -114,24 +115,24 @@ the same budgets as plain port delays against the clock ports, one file for
 each mode and corner. The flow SDC refers each budget to the register nearest
 the mean, and the timer takes that register's late arrival for ``-max`` and
 its early arrival for ``-min``. Those arrivals are added to input delays and
-subtracted from output delays. For ``lane_i_*`` at SS that gives 330 + 299.1 =
-629.1 ps (``-max``) and 255.6 ps (``-min``). The arrivals of run 11:
+subtracted from output delays. For ``lane_i_*`` at SS that gives 330 + 300.8 =
+630.8 ps (``-max``) and 254.5 ps (``-min``). The arrivals of run 13:
 
 ======= ====== =========================== ==========================
 Mode    Corner ``clk`` early, late         ``aclk`` early, late
 ======= ====== =========================== ==========================
-func    SS     255.6 ps, 299.1 ps          267.4 ps, 310.4 ps
-func    TT     191.5 ps, 224.3 ps          199.4 ps, 227.6 ps
-func    FF     156.7 ps, 181.2 ps          158.3 ps, 181.5 ps
+func    SS     254.5 ps, 300.8 ps          267.4 ps, 310.4 ps
+func    TT     191.4 ps, 224.8 ps          199.4 ps, 227.6 ps
+func    FF     156.6 ps, 181.6 ps          158.3 ps, 181.5 ps
 shift   SS     254.8 ps, 296.6 ps          267.2 ps, 306.2 ps
-shift   TT     195.8 ps, 227.0 ps          199.1 ps, 227.2 ps
-shift   FF     163.5 ps, 189.0 ps          159.9 ps, 181.8 ps
+shift   TT     195.1 ps, 226.0 ps          199.1 ps, 227.2 ps
+shift   FF     163.3 ps, 188.7 ps          159.9 ps, 181.8 ps
 ======= ====== =========================== ==========================
 
 Each file names its reference registers in its header. ``make handoff`` reads
 every file in sta on the hand-off netlist and SPEF and compares the worst
 setup and hold slack at each of the 346 data ports with the flow SDC in
-openroad on the routed database. On run 11 all 692 checks agree to 0.001 ps in
+openroad on the routed database. On run 13 all 692 checks agree to 0.001 ps in
 both modes at SS, TT and FF.
 
 Resets
@@ -155,7 +156,7 @@ Scan
 ``scan_en`` selects shift and opens every clock gate. Chain n runs from
 ``scan_in[n]`` to ``scan_out[n]``. Every flop is an SDFH, whose only output is
 QN, so the data is inverted once at each flop, and a chain with an odd length
-returns its input inverted. Chain lengths of run 11 (``make check-scan``):
+returns its input inverted. Chain lengths of run 13 (``make check-scan``):
 
 ======== ======= ============
 Chains   Clock   Flops each
@@ -197,7 +198,7 @@ each moved to the centre of the nearest M9 strap of its rail, with ``VSS``
 offset by half a pitch. Each bump feeds its strap over the 16 um of its pad.
 
 ======= ============================ ====================== ======================
-Rail    Bump x (um)                  Bump y (um)            Static drop, run 11
+Rail    Bump x (um)                  Bump y (um)            Static drop, run 13
 ======= ============================ ====================== ======================
 VDD     6.08, 54.08, 102.08          25, 75, 125, 175       2.75% (19.3 mV),
 VSS     26.08, 82.08, 130.08         50, 100, 150, 200      worst of both rails
@@ -256,29 +257,30 @@ are the same in shift, so the top times scan in shift with these views and
 its own shift SDC. Every port table is measured on the extracted block:
 setup and hold against input slew from 1 to 160 ps, and arrival and slew
 against load from 0.5 to 64 fF, so an output pin has no capacitance of its
-own. The views take an ideal edge at the block's clock pin. On run 11's
+own. The views take an ideal edge at the block's clock pin. On run 13's
 block, with every port as its ideal input and loaded output and again behind
 a BUFx4 and 24 fF (``make check-liberty``, ``make pair-timing``):
 
 ======== ======================== ============================== ==============================
 Corner   Largest error of a view  Two instances, worst setup     Two instances, worst hold
 ======== ======================== ============================== ==============================
-SS       1.6 ps                   589.9 ps (flat 589.9 ps)       179.5 ps (flat 180.2 ps)
+SS       1.6 ps                   589.9 ps (flat 589.9 ps)       180.2 ps (flat 179.5 ps)
 TT       1.1 ps                   not run at TT                  not run at TT
-FF       1.1 ps                   762.0 ps (flat 762.0 ps)       81.4 ps (flat 81.7 ps)
+FF       1.1 ps                   762.0 ps (flat 762.0 ps)       81.7 ps (flat 81.4 ps)
 ======== ======================== ============================== ==============================
 
-In shift, scan timing relative to the edge at the block's clock pin was, on
-run 09's views (not measured again since):
+In shift, scan timing relative to the edge at the block's clock pin, on the
+views of run 13's block (``make scan-port-timing``, any input slew from 1 to
+160 ps, ``scan_out`` at 10 fF):
 
 ======== ======================== ====================== ======================
 Corner   ``scan_in`` hold, up to  ``scan_out`` earliest  ``scan_out`` latest
 ======== ======================== ====================== ======================
-SS       235.5 ps                 393.0 ps               476.1 ps
-TT       166.4 ps                 307.6 ps               349.6 ps
-FF       129.0 ps                 251.5 ps               290.4 ps
+SS       190.3 ps                 445.8 ps               573.2 ps
+TT       136.7 ps                 323.2 ps               416.4 ps
+FF       113.2 ps                 251.7 ps               329.7 ps
 ======== ======================== ====================== ======================
 
-The ``scan_out`` figures are at 10 fF. A ``scan_out`` wired straight to the
-next instance's ``scan_in`` leaves about 122 ps of hold at FF, before the
-top's own wire and skew.
+A ``scan_out`` wired straight to the next instance's ``scan_in`` leaves about
+138 ps of hold at FF (251.7 less 113.2 ps), before the top's own wire and
+skew.

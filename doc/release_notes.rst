@@ -1,5 +1,109 @@
-Moorhen-DET 1.0 release notes
-=============================
+Moorhen-DET release notes
+=========================
+
+Release 1.1
+-----------
+
+Release 1.1 of ``moorhen_det`` is the joint two-track max-log-MAP detector
+as an ASAP7 hard macro of 136.080 x 204.120 um, for four instances abutted
+west to east, at 943 ps on ``clk`` and 1886 ps on ``aclk``. Its block is the
+ECO stage's database of flow run 13: one ``make signoff`` from a clean
+checkout of commit a5966f2 took run 11's routed block (its flow stages up
+to date by their stamps) through the ECO stage and the whole ``signoff``
+run. Run 14, the same ``make signoff`` from a clean checkout of commit
+4128efe, found every stage up to date and ran the sign-off and the own
+scripts on that block again.
+
+The block is signed off: ``signoff`` ends SIGNOFF PASS with 28 checks
+passed and six not applicable (``lock``, ``frozen``, ``antenna``,
+``rebuilt``, ``levels``, ``faults``), and a run with ``--release`` on the
+same block also ends SIGNOFF PASS.
+``runs/signoff.csv`` is recorded from run 13's block.
+
+Changes since 1.0
+~~~~~~~~~~~~~~~~~
+
+The RTL, constraints and flow stages up to the routed block are those of
+1.0. The ECO stage is now the flow's last stage, and ``make signoff`` judges
+its block:
+
+- It extracts in a session of its own, so its database keeps the router's
+  wires. Extraction inside the ECO's session had joined collinear segments
+  into paths whose zero extension the GDS honours and the database does
+  not, and the GDS of 1.0's ECO variant lacked 12 M2 shapes.
+- It moves the leaf driver of the 20 status registers next to them: clock
+  pin slew at TT went from 81.3 to 49.8 ps.
+- It repairs slew on the extracted block: the worst signal slew at SS went
+  from 352.6 to 285.1 ps, against 320 ps.
+- It moves and upsizes a clock buffer above 16 leaf buffers: the worst
+  clock pin slew at SS went from 82.3 ps (61.6 ps above the leaves) to 56.5
+  ps, against 60 ps.
+- It repairs setup to 12 ps: setup at SS went from +6.6 to +11.9 ps. Hold
+  at FF went from +10.1 to +7.8 ps.
+
+In all, 2 buffers were added, 4 cells resized, 4 moved and 14 nets changed;
+102 nets were routed again, the others kept their wires.
+
+Open items
+~~~~~~~~~~
+
+=================================== ==============================================================
+Item                                State on the released block
+=================================== ==============================================================
+Clock insertion (own report)        322.4 ps at SS against the 300 ps target, within the 350 ps
+                                    limit; 248.1 ps at TT. Skew is 40.8 ps against a 60 ps target.
+DRC coverage                        The ``signoff`` DRC deck ran on 59 of the die's 294 windows.
+Hand-off GDS                        Pin shapes are copied onto their metal's drawing layer; the
+                                    GDS that ``signoff`` checks is the flow's, without the copies.
+=================================== ==============================================================
+
+Contents
+~~~~~~~~
+
+=============================== ================================================================
+Item                            Where
+=============================== ================================================================
+RTL                             ``rtl/``, 16 SystemVerilog files listed in ``design.json``
+Testbench and SRAM models       ``tb/``
+Reference model and vectors     ``model/``, ``tests/cases/``
+Constraints                     ``constraints/``: functional and scan shift modes, flow SDC
+Flow and sign-off               ``flow/``, ``mk/``, ``Makefile``, ``signoff/``
+Hand-off views                  ``make handoff FLOW_VARIANT=eco``: GDS, LEF, Liberty at SS, TT
+                                and FF with a min view each, netlist, SPEF, SDC of each mode
+                                and corner
+Pin order                       ``doc/pin_order.txt``
+Documents                       specification, interface, integration notes, design review
+Run records                     ``runs/``, with ``runs/signoff.csv`` from run 13's block
+=============================== ================================================================
+
+The views are built, not committed. ``make signoff`` from a clean checkout
+rebuilds the block, and writes every view into ``build/handoff`` among its
+own scripts.
+
+Main figures
+~~~~~~~~~~~~
+
+================================ ====================================================
+Figure                           Run 13 (own scripts: run 14, same block)
+================================ ====================================================
+Setup, hold                      +11.9 ps at SS, +7.8 ps at FF (worst of all corners)
+Clock insertion and skew at SS   322.4 ps and 40.8 ps
+Clock pin slew                   56.5 ps at SS, 49.8 ps at TT, against 60 ps
+Signal slew                      285.1 ps at SS against 320 ps
+Port skew on ``clk``             25.1 ps (FF) against 47.2 ps
+Cells                            81,399 synthesized, 77,176 logic cells routed
+Utilization                      56.9% of the core
+Power at full load, TT           72.9 mW, 30.7 mW of it SRAM
+Static IR drop                   2.75% on the worse rail
+SLVT share                       27.4%
+Liberty against extraction       within 1.6 ps at SS and 1.1 ps at TT and FF
+Two abutted instances, views     SS setup 589.9 ps, hold 180.2 ps; FF 762.0 and 81.7 ps
+                                 (flat within 0.7 ps)
+DRC, LVS, routing                clean (DRC deck on 59 of 294 windows)
+================================ ====================================================
+
+Release 1.0
+-----------
 
 Release 1.0 of ``moorhen_det`` is the joint two-track max-log-MAP detector
 as an ASAP7 hard macro of 136.080 x 204.120 um, for four instances abutted
@@ -10,8 +114,8 @@ ebdff77 by one ``make signoff``.
 The block is not signed off. Its ``signoff`` run ends SIGNOFF OPEN: every
 check passes except the two items below, which stand in ``signoff/pending``.
 
-Open items
-----------
+Open items of 1.0
+~~~~~~~~~~~~~~~~~
 
 =================================== ==============================================================
 Item                                State on the released block
@@ -34,7 +138,7 @@ of the release. Until the cause is found, the released block is the one
 that the flow built.
 
 Contents
---------
+~~~~~~~~
 
 =============================== ================================================================
 Item                            Where
@@ -55,8 +159,8 @@ The views are built, not committed. ``make signoff`` from a clean checkout
 rebuilds the block, and ``make handoff`` then writes every view into
 ``build/handoff``.
 
-Main figures
-------------
+Main figures of 1.0
+~~~~~~~~~~~~~~~~~~~
 
 ================================ ====================================================
 Figure                           Run 11
@@ -74,7 +178,7 @@ DRC, LVS, routing                clean (DRC deck on 59 of 294 windows)
 ================================ ====================================================
 
 Changes since run 10
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 Synthesis keeps every flop's RTL name, so the ``rtl`` check proves all
 6,466 registers. The clock rule keeps minimum width and doubles the spacing

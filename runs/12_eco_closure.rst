@@ -1,5 +1,5 @@
-Runs 12 and 13: the ECO stage as the flow's last stage
-=======================================================
+Runs 12 to 14: the ECO stage as the flow's last stage
+=====================================================
 
 Run 11's block left two sign-off misses, one leaf's clock slew at TT and
 one net's slew at SS. The ECO stage mended both on run 11's block, but the
@@ -8,7 +8,7 @@ failed ``drc`` and ``lvs`` (run 11, ECO row). These runs find that fault,
 make the ECO stage a stamped stage of ``make signoff``, and sign off its
 block.
 
-Both runs start from run 11's routed block. The stages from synthesis to
+All three runs start from run 11's routed block. The stages from synthesis to
 finish read the same content as in run 11 (commit ebdff77): their stamps
 were up to date in each new checkout, so they did not run again, and only
 the ECO stage, the sign-off and the own scripts ran.
@@ -18,9 +18,11 @@ The GDS fault
 
 The five named points of the fault lie at the ends of M2 segments. At each
 of them the database of the ECO and the one of run 11 hold the same shapes:
-a segment and the router's minimum-area patch beside it. Run 11's GDS has
-both. The ECO's GDS ends the segment 6 nm short and lacks the patch. The
-DEF that the GDS is streamed from shows why, for ``net20798``:
+a segment, and a segment of 3 nm with a zero extension at its end. Run
+11's GDS has both (46.731 to 46.890 um and 46.737 to 46.749 um for the
+first point). The ECO's GDS has one shape from 46.737 to 46.890 um: the
+first segment ends 6 nm short. The DEF that the GDS is streamed from shows
+why, for ``net20798``:
 
 .. code-block:: text
 
@@ -36,11 +38,11 @@ Extraction orders every wire of the database again. It joined the two
 collinear segments into one path whose last point keeps the zero
 extension: the database still gives the first segment its half-width
 extension at 46740, while the GDS stream ends the whole path at 46737.
-The ECO read its extraction in its own session, before the edits and
-after the route, and wrote that database. The patches that the same
-ordering drops had been put back by the stage since run 10 (FLW-0977),
-which is why the patches were the first suspects; the cause was the
-joined paths.
+The ECO extracted inside its own session, before the edits and after the
+route, and wrote that database. The router's minimum-area patches, which
+the same ordering drops, had been put back by the stage since run 10
+(FLW-0977), which is why the patches were the first suspects; the cause
+was the joined paths.
 
 The ECO now extracts in a session of its own, from a copy of the database
 (``flow/scripts/eco_extract.tcl``), and reads the SPEF back. Its database
@@ -147,9 +149,9 @@ its empty variant:
 With the moved clock buffer, 102 nets were routed again against 57 in
 the trial, and the route needed all three of its rounds: the first left
 two shorts on M2 against held wires, the second one. The stage took 37
-minutes to its filled database at 12 threads.
+minutes to its filled database and 46 to its GDS at 12 threads.
 
-The sign-off, ``build/signoff_full`` of run 13, 20 minutes at 12 threads:
+The sign-off, ``build/signoff_full`` of run 13, 23 minutes at 12 threads:
 
 .. code-block:: text
 
@@ -200,3 +202,28 @@ pins, extracted:
    skew         38.7 ps  meets target 60 ps
    slew         49.8 ps  within limit 60.0 ps, worst at u_lanes.valid_q\[0\]$_DFF_P_/CLK
    Result: PASS
+
+The own scripts of run 13 passed the clock report at all three corners, the
+scan chain trace and shift simulation (956 bits through each of the eight
+chains), the Liberty views and their check (within 1.6 ps at SS, 1.1 ps at
+TT and FF), the SDC comparison (692 port checks to 0.001 ps in each mode
+and corner), the abutment of four instances (312 of 312 lane pins), the
+two-instance report, the scan port timing and the SLVT share (27.4%). The
+floorplan check failed twice, at the end of ``make handoff`` and on its
+own: it reads the synthesis report of its flow variant, and the ECO variant
+has none. It now takes the report of the variant that ran synthesis
+(commit 4128efe). Run 13's own scripts were stopped after that, during the
+idle power check, since run 14 runs them all again.
+
+A second sign-off of run 13's block with ``--record`` wrote
+``runs/signoff.csv`` (SIGNOFF PASS, 27 passed; ``record`` is not
+applicable in the run that writes it), and a third with ``--release``
+ended SIGNOFF PASS with 28 passed.
+
+Run 14: the own scripts
+-----------------------
+
+``make signoff NUM_CORES=12`` in a fresh clone of commit 4128efe, with a
+build folder that held run 13's results of the flow stages and of the ECO
+stage. Every stage, the ECO stage too, was up to date by its stamp, so the
+sign-off and the own scripts ran on run 13's block.

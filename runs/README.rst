@@ -33,6 +33,7 @@ Run                                   Stage reached       WNS (ps)   TNS (ps)   
 12 ECO in ``make signoff``            GDS, sign-off       +6.6       0          +7.8       0        0       2 cells added
 12 Trial ``eco_b``, setup to 12 ps    GDS                 +11.9 [6]_ 0          +7.8 [6]_  0        0 [7]_  2 cells added
 13 ``make signoff``, clean checkout   GDS, SIGNOFF PASS   +11.9      0          +7.8       0        0       11,329 um2 [9]_
+14 ``make signoff``, own scripts      SIGNOFF PASS, own   +11.9      0          +7.8       0        0       run 13's block
 ===================================== =================== ========== ========== ========== ======== ======= ================
 
 .. [1] Without wires, before placement.

@@ -26,38 +26,43 @@ the integration notes are `doc/integration.rst` and the release notes
 
 ## Status
 
-Release 1.0 is the routed block of flow run 11, built by one `make signoff`
-from a clean checkout of commit ebdff77. It is **not signed off**: its
-`signoff` run ends SIGNOFF OPEN, because two misses remain and stand in
-`signoff/pending`. One leaf of 20 clock pins has 81.3 ps of slew at TT
-against 60 ps, and one long signal net is over the 320 ps slew limit at SS
-on two pins. The ECO stage mends both on the same block, but the GDS of its
-variant lacks 12 M2 shapes of its database, so that variant fails `drc` and
-`lvs` and is not released. The release notes are `doc/release_notes.rst`,
-and the run is recorded in `runs/11_release_run.rst`.
+Release 1.1 is **signed off**. Its block is that of flow run 13: run 11's
+routed block after the ECO stage. `make signoff` from a clean checkout of
+commit a5966f2 ran the ECO stage (the flow's stages found run 11's results
+up to date by their stamps) and the `signoff` run, which ends SIGNOFF PASS
+with 28 checks passed and six not applicable. Run 14, the same `make
+signoff` from a clean checkout of commit 4128efe, found every stage up to
+date, signed the block off again and ran the own scripts (results in
+`runs/12_eco_closure.rst`).
+One own target is open: clock insertion delay is 322.4 ps at SS against the
+300 ps target, within the 350 ps limit (`signoff/pending`). The release
+notes are `doc/release_notes.rst`, and the runs are recorded in
+`runs/12_eco_closure.rst` and `runs/11_release_run.rst`.
 
 The outline fixed at the RTL freeze is a die of 136.080 x 204.120 um
 (27,777 um2, aspect 1.5) and a core of 133.920 x 199.800 um.
 
-Figures are from run 11's block (commit ebdff77) and its `signoff` run
-(`build/signoff_release`, configuration and open items of commit f42aa80) unless the table
-names another source. Own scripts ran on the same block.
+Figures are from run 13's block (commit a5966f2; `make signoff`, sign-off
+in `build/signoff_full`) unless the table names another source. The own
+scripts ran on the same block in run 14, the same `make signoff` from a
+clean checkout of commit 4128efe.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
 | Throughput | 2 bits per cycle, 2.12 Gb/s | 2.000 bits per cycle, 2.121 Gb/s at 943 ps | `signoff` bench, goals |
 | LLRs against the model | bit-exact | every LLR of 12 runs equal, on RTL and both netlists | `signoff` bench, gatesim |
 | West-to-east pass-through | at most 3 cycles, registered at both edges | 2 `clk` cycles, compared every cycle by the bench | `signoff` bench |
-| Port budgets | lanes 330 ps, north 470 ps, AXI 945 ps | timed as port delays in both modes at SS, TT and FF, all met; port skew 22.2 ps on `clk` against 47.2 ps | `signoff` slack, clocks |
+| Port budgets | lanes 330 ps, north 470 ps, AXI 945 ps | timed as port delays in both modes at SS, TT and FF, all met; port skew 25.1 ps on `clk` (FF) against 47.2 ps | `signoff` slack, clocks |
 | Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | `signoff` mutants |
 | Coverage | 90% of lines and branches | 99.7% of lines, 98.8% of branches | `signoff` coverage |
 | Cells | about 50,000, limit 100,000 | 81,399 synthesized, 77,176 routed as `signoff` counts logic cells | `signoff` size, placement |
-| Setup at SS, 943 ps | 0 | +6.6 ps (func); +2.5 ns in shift | `signoff` slack |
-| Hold at SS, TT and FF | 0 | +10.1 ps (FF), +22.4 ps (TT), +26.1 ps (SS) | `signoff` slack |
-| Clock insertion | 300 ps target, 350 limit | 322.4 ps SS, 248.1 TT, 208.4 FF | `make clock-report` |
+| Setup at SS, 943 ps | 0 (+10 ps aimed at) | +11.9 ps (func); +2.5 ns in shift | `signoff` slack |
+| Hold at SS, TT and FF | 0 | +7.8 ps (FF), +10.0 ps (TT), +14.6 ps (SS) | `signoff` slack |
+| Signal slew | 320 ps | 285.1 ps at SS, every pin within | `signoff` electrical |
+| Clock insertion | 300 ps target, 350 limit | 322.4 ps SS (over the target, pending), 248.1 TT, 208.4 FF | `make clock-report` |
 | Clock skew | 60 ps target, 80 limit | 40.8 ps SS, 38.7 TT, 40.6 FF (`signoff`: 38.4 ps) | `make clock-report`, `signoff` clocks |
-| Clock pin slew | 60 ps | 81.3 ps at TT on the 20 pins of one leaf, all others within 60 ps; 53.4 ps after the ECO | `signoff` clocks, `make clock-report` |
-| `aclk` against `clk` at crossings | equal insertion | 310.9 ps launch into 296.5 ps capture at SS | `make clock-report` |
+| Clock pin slew | 60 ps at every pin of the tree | 56.5 ps SS, 49.8 ps TT, 50.7 ps FF (`signoff`, TT: 49.8 ps) | `make clock-report`, `signoff` clocks |
+| `aclk` against `clk` at crossings | equal insertion | 310.9 ps launch into 296.4 ps capture at SS | `make clock-report` |
 | Utilization, aspect | 52% at start, 1.5 | 56.9% routed; 136.080 x 204.120 um | `signoff` placement, `make check-floorplan` |
 | DRC, LVS, routing | clean | clean (the deck on 59 of 294 windows) | `signoff` drc, lvs, routing |
 | Static IR drop | 3% per rail | 2.75% (19.3 mV) at the bump sites | `signoff` ir |
@@ -65,7 +70,7 @@ names another source. Own scripts ran on the same block.
 | SLVT share | at most 32% | 27.4% | `make slvt` |
 | Idle power | at most 15% of full load | 8.61% (3.55 mW idle against 41.30 mW, standard cells) | `checks/idle_power.sh` |
 | Liberty against extraction | within 10 ps | within 1.6 ps at SS and 1.1 ps at TT and FF on every port | `make check-liberty` |
-| Two abutted instances | close setup and hold at SS and FF | views: setup 589.9 ps, hold 179.5 ps at SS; 762.0 and 81.4 ps at FF; flat within 0.7 ps | `make pair-timing` |
+| Two abutted instances | close setup and hold at SS and FF | views: setup 589.9 ps, hold 180.2 ps at SS; 762.0 and 81.7 ps at FF; flat within 0.7 ps | `make pair-timing` |
 | Abutment of four instances | every lane pin joined, no short or spacing fault | 312 of 312 lane pins joined, rows and straps aligned | `make check-abutment` |
 | Scan chains | 7 on `clk` within 2%, 1 on `aclk` | 891 to 892 flops on `clk`, 154 on `aclk`; shift simulation passed | `make check-scan scan-sim` |
 | Reset with X | no unknown control output | none | `make xprop` |
@@ -96,33 +101,37 @@ names another source. Own scripts ran on the same block.
   `clk` insertion delay, no leaf over 24 clock pins, clock wires cut at
   60 um, and the rule `clock_1w2s` (double spacing on M5 and M6) on every
   clock net below the ports. Skew is 40.8 ps at SS (run 10: 98.7 ps).
-- Setup, hold, port skew, port buffers, routing, DRC and LVS pass on run 11.
-- The ECO stage (`make eco`) changes only what a block needs, keeps the
-  wires of untouched nets and routes in rounds. On run 10's block it took
-  setup from -9.2 to +2.1 ps, and on run 11's it mended the clock slew and
-  the two slew pins and routed clean.
-- Own scripts, each run on the routed block: clock report with insertion,
-  skew and clock pin slew at every corner, scan chain trace and shift
-  simulation through all eight chains, Liberty views at SS, TT and FF with
-  their check of arrivals and slews, the two-instance report, floorplan and
+- Sign-off: `make signoff` from a clean checkout ends SIGNOFF PASS (runs 13
+  and 14), and `signoff run --release` passes on the same block. Setup at SS is
+  +11.9 ps, hold +7.8 ps at FF, and clock and signal slew, port skew, port
+  buffers, routing, DRC and LVS pass.
+- The ECO stage (`make eco`) is the flow's last stage and has its own
+  stamp. It changes only what a block needs, keeps the wires of untouched
+  nets, routes in rounds and extracts in a session of its own. On run 11's
+  block it moved the driver of one clock leaf next to its registers, moved
+  and upsized one clock buffer above 16 leaves, repaired one long net's
+  slew and setup to 12 ps, and routed clean (102 nets).
+- Own scripts, each run on the signed-off block by `make signoff`: clock
+  report with insertion, skew and the slew of every clock tree pin at every
+  corner, scan chain trace and shift simulation through all eight chains,
+  Liberty views at SS, TT and FF with their check of arrivals and slews, the
+  two-instance report, the scan port timing of the views, floorplan and
   pin-order check, abutment of four instances, SLVT share, idle power and
   the four-state reset simulation.
-- `make handoff` writes GDS, LEF, three Liberty views (each with its own
-  min view), netlist, SPEF and a stand-alone SDC for each mode and corner.
+- `make handoff FLOW_VARIANT=eco` writes GDS, LEF, three Liberty views
+  (each with its own min view), netlist, SPEF and a stand-alone SDC for
+  each mode and corner of the signed-off block.
 
 ### Open
 
-- The two sign-off misses of `signoff/pending`: clock pin slew at TT on one
-  leaf (81.3 ps on 20 pins) and slew at SS on one long net (352.6 ps on
-  two pins, limit 320 ps).
-- The ECO stage's variant of run 11 (`eco`) passes 25 checks and fails only
-  `drc` and `lvs`, on 12 M2 shapes of the database that its GDS lacks. The
-  cause is not found yet. The stage puts back the router's minimum-area
-  patches that extraction drops, and those shapes are the first suspects.
 - Clock insertion is 322.4 ps at SS against the 300 ps target, within the
-  350 ps limit. Our own clock report also fails its 60 ps slew at SS on
-  the same leaf (82.3 ps).
-- Setup slack at SS is +6.6 ps, short of the +10 ps aimed at.
+  350 ps limit (`signoff/pending`). The tree balances every sink to the
+  latest of its roots, a gated branch fed from the die centre; a shorter
+  tree needs a new clock tree stage and a whole flow run.
+- The block of release 1.1 comes from run 11's flow stages through the ECO
+  stage. No flow run from an empty build folder was made at the current
+  commit; run 11 was one, and the flow's stages have read the same inputs
+  since.
 - The hand-off GDS draws each pin shape on its metal layer, which the
   flow's GDS leaves on the pin layer only. The GDS that `signoff` checks is
   the flow's.
@@ -161,11 +170,13 @@ constraint, floorplan and placement checks and then `signoff run --early` on
 the placed database; `signoff run signoff/moorhen_det.toml --only
 lock,design,bench,coverage,mutants`; and the model tests, the unit and smoke
 benches, the stage stamp test and the bank proofs. A clean clone with an
-empty HOME took 23.3 minutes at commit ebdff77 while a flow run shared the
-machine.
+empty HOME took 24.1 minutes at commit 4a17220 while sign-off runs shared
+the machine.
 
-`make signoff` is the whole run outside CI: the flow to GDS, every check of
-the command in both modes, and the own scripts (`make own-checks`). In run
-11 at twelve threads, synthesis took 11 minutes, global placement 19, the
-clock tree 7, global routing with its timing repair 54 and detailed routing
-2 h 40 min. The sign-off command took 28 minutes at ten threads.
+`make signoff` is the whole run outside CI: the flow to GDS, the ECO stage,
+every check of the command in both modes on the ECO's block, and the own
+scripts on that block (`make own-checks FLOW_VARIANT=eco`). In run 11 at
+twelve threads, synthesis took 11 minutes, global placement 19, the clock
+tree 7, global routing with its timing repair 54 and detailed routing
+2 h 40 min. In run 13 the ECO stage took 46 minutes to its GDS and the
+sign-off command 23 minutes at twelve threads.
