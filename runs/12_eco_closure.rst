@@ -227,3 +227,26 @@ Run 14: the own scripts
 build folder that held run 13's results of the flow stages and of the ECO
 stage. Every stage, the ECO stage too, was up to date by its stamp, so the
 sign-off and the own scripts ran on run 13's block.
+
+.. code-block:: text
+
+   SIGNOFF PASS moorhen_det: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   clock report          PASS at SS, TT and FF (insertion 322.4 ps at SS over its target)
+   check_scan: passed    891 to 892 flops on clk, 154 on aclk
+   SCAN PASS: 956 bits through each chain, seed 1
+   check_handoff_sdc     passed in both modes at SS, TT and FF, 692 port checks each
+   check_abutment: passed, lane pins joined: 312 of 312 over 3 seams
+   check_floorplan: passed
+   check_liberty         PASS: 0 of 4024 values beyond 10 ps at SS, TT and FF
+   pair_timing           PASS at SS and FF, views at most 0.7 ps optimistic
+   scan port timing      SS 190.3 / 445.8 / 573.2 ps, TT 136.7 / 323.2 / 416.4, FF 113.2 / 251.7 / 329.7
+   slvt_share: PASS, SLVT share 27.42% is within 32%
+   idle_power: full load 41.303 mW, idle 3.554 mW, ratio 8.61%, limit 15%: PASS
+   reset_xprop: PASS
+
+Every own script passed and ``make signoff`` ended without error after 2 h
+2 min, most of it the own scripts, which run one after another. The
+figures of the views, the two-instance report and the scan port timing
+equal those of run 13's own scripts, and the picture of the block is the
+same file. The sign-off command took 27 minutes here while run 13's
+release sign-off shared the machine.
