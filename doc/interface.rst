@@ -95,6 +95,7 @@ Offset        Name             Access   Fields
 0x00C         ``STATUS``       RO/W1C   see below
 0x010         ``DROP_COUNT``   RO       [15:0] sectors dropped for an invalid bank, saturating
 0x014         ``SECTOR_COUNT`` RO       [15:0] sectors accepted at their start, wrapping
+0x018         ``LLR_CLIP``     RW       [4:0] ``LEVEL``, clip level of the extrinsic LLRs, 0 for none (release 1.2)
 0x400-0x7FC   ``PRED[0:255]``  RW       predictor SRAM word (address - 0x400) / 4
 ============= ================ ======== ===================================================
 
@@ -116,6 +117,16 @@ The sticky bits, ``DROP_COUNT`` and ``SECTOR_COUNT`` are in the ``clk``
 domain and read 0 while the core is in reset. A W1C write acts once, at one
 ``clk`` edge. When a set event and a clear of the same bit meet in one cycle,
 the bit ends set. Reset values are 0 for every field.
+
+``LLR_CLIP`` exists in release 1.2 only. In release 1.1, 0x018 is an
+unlisted address. ``LEVEL`` limits ``llr_le0`` and ``llr_le1`` to
+-``LEVEL`` .. +``LEVEL`` after their saturation, and 0 leaves them as in
+release 1.1. Each window is clipped at one level, the value that ``LEVEL``
+holds just before the edge that loads the window's first LLR, t(w) + 212.
+A write that takes effect at that edge or later applies from the next window
+(*Moorhen-DET detector macro*, LLR clip level). ``LEVEL`` is reset to 0 by
+``s_axi_aresetn`` and is kept through ``rst_n``. Bits 31:5 read as 0 and
+ignore writes.
 
 Writes
 ~~~~~~

@@ -300,6 +300,46 @@ A step of a window with n steps leaves the north edge at t(w) + 212 + (n - 1 -
 i) for step i. LLRs come out window by window, each window from its last step
 to its first, and a sector's output has no gap.
 
+LLR clip level
+~~~~~~~~~~~~~~
+
+Release 1.2 adds a programmable clip level for the decoder, which may want
+smaller extrinsic values than the detector's full 6-bit range. ``LLR_CLIP.LEVEL``
+(5 bits, reset 0, in the ``aclk`` domain) limits both extrinsic outputs after
+the 6-bit saturation:
+
+================ =================================================
+``LEVEL``        ``llr_le0`` and ``llr_le1``
+================ =================================================
+0                saturated to -32 .. +31, as in release 1.1
+1 to 31          saturated, then limited to -``LEVEL`` .. +``LEVEL``
+================ =================================================
+
+For example, at ``LEVEL`` = 3 an LLR of -20 leaves as -3 and an LLR of 2
+leaves as 2. At ``LEVEL`` = 31 the only change is that -32 leaves as -31.
+
+A window is never clipped at two levels. The level of window w is the value
+that ``LLR_CLIP.LEVEL`` holds just before edge t(w) + 212, the edge that loads
+the window's first LLR (step n - 1) into the output registers. The core
+latches that value with the first LLR and keeps it for the rest of the
+window. A write takes effect at an ``aclk`` edge, which is also a ``clk``
+edge, so a write that takes effect at edge t(w) + 211 or earlier applies to
+window w, and one that takes effect at t(w) + 212 or later applies from the
+next window whose first LLR comes after it. With t(w) + 212 = 1000, a write
+at ``aclk`` edge 998 clips window w, and a write at edge 1000 does not.
+
+The two clocks come from one source and rise together, so the level crosses
+from ``aclk`` to ``clk`` as a timed synchronous path with no synchronizer,
+like ``CTRL``. Its flops launch on ``aclk`` and are sampled on the ``clk`` edge
+of the first LLR, within one ``clk`` period.
+
+``rst_n`` does not change ``LLR_CLIP``, and a write during ``rst_n`` takes
+effect as usual, because the AXI side keeps working. No window is in flight
+after a core reset, so the first window after it takes the register's value
+at its first LLR. ``s_axi_aresetn`` returns ``LEVEL`` to 0. A window whose
+first LLR left before the AXI reset keeps its level to its end, and the next
+window is clipped at the value at its own first LLR.
+
 Throughput
 ~~~~~~~~~~
 
