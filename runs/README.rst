@@ -34,6 +34,7 @@ Run                                   Stage reached       WNS (ps)   TNS (ps)   
 12 Trial ``eco_b``, setup to 12 ps    GDS                 +11.9 [6]_ 0          +7.8 [6]_  0        0 [7]_  2 cells added
 13 ``make signoff``, clean checkout   GDS, SIGNOFF PASS   +11.9      0          +7.8       0        0       11,329 um2 [9]_
 14 ``make signoff``, own scripts      SIGNOFF PASS, own   +11.9      0          +7.8       0        0       run 13's block
+15 Clean rebuild of v1.1             SIGNOFF PASS, own   +11.9      0          +7.8       0        0       11,329 um2
 ===================================== =================== ========== ========== ========== ======== ======= ================
 
 .. [1] Without wires, before placement.

@@ -102,7 +102,11 @@ clean checkout of commit 4128efe.
   60 um, and the rule `clock_1w2s` (double spacing on M5 and M6) on every
   clock net below the ports. Skew is 40.8 ps at SS (run 10: 98.7 ps).
 - Sign-off: `make signoff` from a clean checkout ends SIGNOFF PASS (runs 13
-  and 14), and `signoff run --release` passes on the same block. Setup at SS is
+  and 14), and `signoff run --release` passes on the same block. Run 15,
+  `make signoff NUM_CORES=12` from a clean clone of ea4321b with an empty
+  build folder, rebuilt every stage, reproduced runs 11 and 13 figure for
+  figure and ended SIGNOFF PASS with every own script passing
+  (`runs/15_clean_rebuild.rst`). Setup at SS is
   +11.9 ps, hold +7.8 ps at FF, and clock and signal slew, port skew, port
   buffers, routing, DRC and LVS pass.
 - The ECO stage (`make eco`) is the flow's last stage and has its own
@@ -128,10 +132,6 @@ clean checkout of commit 4128efe.
   350 ps limit (`signoff/pending`). The tree balances every sink to the
   latest of its roots, a gated branch fed from the die centre; a shorter
   tree needs a new clock tree stage and a whole flow run.
-- The block of release 1.1 comes from run 11's flow stages through the ECO
-  stage. No flow run from an empty build folder was made at the current
-  commit; run 11 was one, and the flow's stages have read the same inputs
-  since.
 - The hand-off GDS draws each pin shape on its metal layer, which the
   flow's GDS leaves on the pin layer only. The GDS that `signoff` checks is
   the flow's.
