@@ -1,8 +1,12 @@
-"""Hand-off GDS: the flow's GDS with every pin shape also on its metal's drawing layer.
+"""Pin metal in the block's GDS: every pin shape also on its metal's drawing layer.
 
-Run with the Python that has the klayout module (make handoff runs it).
+    draw_pins.py SOURCE TARGET TECH_LEF    writes SOURCE with the pin metal drawn as TARGET
+    draw_pins.py --check GDS TECH_LEF      fails unless every pin shape of GDS is drawn
+
+Run with the Python that has the klayout module.
 """
 
+import argparse
 import re
 import sys
 
@@ -10,60 +14,103 @@ import klayout.db as db
 
 LAYERS = {"M1": 19, "M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70, "M8": 80, "M9": 90}
 PIN_DATATYPE = 251
+LABEL_DATATYPE = 2
 
-source, target, tech_lef = sys.argv[1:4]
 
-# Minimum spacing of each metal
-text = re.sub(r'"[^"]*"|#[^\n]*', " ", open(tech_lef).read())
-spacing = {}
-for match in re.finditer(r"\bLAYER\s+(\w+)\s+TYPE\s+ROUTING\s*;(.*?)\bEND\s+\1\b", text, re.S):
-    body = match.group(2)
-    values = [float(v) for v in re.findall(r"\bSPACING\s+([\d.]+)", body)]
-    for table in re.findall(r"\bSPACINGTABLE\b(.*?);", body, re.S):
-        values += [float(v) for row in re.findall(r"\bWIDTH\s+([\d.\s]+)", table) for v in row.split()[1:]]
-    if values:
-        spacing[match.group(1)] = min(values)
+def minimum_spacing(tech_lef):
+    text = re.sub(r'"[^"]*"|#[^\n]*', " ", open(tech_lef).read())
+    spacing = {}
+    for match in re.finditer(r"\bLAYER\s+(\w+)\s+TYPE\s+ROUTING\s*;(.*?)\bEND\s+\1\b", text, re.S):
+        body = match.group(2)
+        values = [float(v) for v in re.findall(r"\bSPACING\s+([\d.]+)", body)]
+        for table in re.findall(r"\bSPACINGTABLE\b(.*?);", body, re.S):
+            values += [float(v) for row in re.findall(r"\bWIDTH\s+([\d.\s]+)", table) for v in row.split()[1:]]
+        if values:
+            spacing[match.group(1)] = min(values)
+    return spacing
 
-ly = db.Layout()
-ly.read(source)
-top = ly.top_cell()
-dbu = ly.dbu
+
+def pin_name(layout, top, number, shape):
+    labels = [text.text_string for text in top.shapes(layout.layer(number, LABEL_DATATYPE)).each_touching(shape.bbox())
+              if text.is_text()]
+    return ", ".join(labels) or f"pin at {shape.dbbox().center()}"
+
+
+def pins(layout, top, spacing, draw):
+    """Goes over every pin shape of the top cell. Returns the pins found, the
+    pins not fully covered by drawn metal (drawn now if draw is set), the pins
+    with no wire, and the spacing faults."""
+    found = 0
+    undrawn = []
+    unwired = []
+    faults = []
+    for name, number in LAYERS.items():
+        pin_layer = layout.find_layer(number, PIN_DATATYPE)
+        if pin_layer is None:
+            continue
+        drawing = layout.layer(number, 0)
+        rule = round(spacing[name] / layout.dbu)
+        for shape in top.shapes(pin_layer).each():
+            found += 1
+            pin = db.Region(shape.polygon)
+            near = db.Region(top.begin_shapes_rec_touching(drawing, shape.bbox().enlarged(2 * rule, 2 * rule))).merged()
+            # Ports that the logic leaves unread have no wire.
+            if near.interacting(pin).is_empty():
+                unwired.append(f"{name} {pin_name(layout, top, number, shape)}")
+            others = near.not_interacting(pin)
+            if not pin.separation_check(others, rule).is_empty():
+                faults.append(f"{name} {pin_name(layout, top, number, shape)} is closer than {spacing[name]} um to another shape")
+            if not (pin - near).is_empty():
+                undrawn.append(f"{name} {pin_name(layout, top, number, shape)}")
+                if draw:
+                    top.shapes(drawing).insert(shape.polygon)
+    return found, undrawn, unwired, faults
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--check", action="store_true", help="check GDS and write nothing")
+parser.add_argument("files", nargs="+")
+arguments = parser.parse_args()
+if len(arguments.files) != (2 if arguments.check else 3):
+    parser.error("expected GDS TECH_LEF with --check, else SOURCE TARGET TECH_LEF")
+source = arguments.files[0]
+tech_lef = arguments.files[-1]
+
+spacing = minimum_spacing(tech_lef)
+layout = db.Layout()
+layout.read(source)
+top = layout.top_cell()
 failures = []
-unwired = []
-copied = 0
 
 # The flow streams a port's shape onto the pin datatype only (40/251 for M4),
 # and the router's wire stops inside it, short of the die edge. The kit's DRC
-# and a merge at the top read the drawing datatype, where an abutted lane pin
-# would otherwise not meet its neighbour. No other shape on the pin's layer
-# may come within the minimum spacing of the copy. Ports that the logic leaves
-# unread have no wire, which is only noted.
-for name, number in LAYERS.items():
-    pin_layer = ly.find_layer(number, PIN_DATATYPE)
-    if pin_layer is None:
-        continue
-    drawing = ly.layer(number, 0)
-    rule = round(spacing[name] / dbu)
-    for shape in top.shapes(pin_layer).each():
-        pin = db.Region(shape.polygon)
-        near = db.Region(top.begin_shapes_rec_touching(drawing, shape.bbox().enlarged(2 * rule, 2 * rule))).merged()
-        if near.interacting(pin).is_empty():
-            labels = [t.text_string for t in top.shapes(ly.layer(number, 2)).each_touching(shape.bbox()) if t.is_text()]
-            unwired.append(", ".join(labels) or f"{name} pin at {shape.dbbox().center()}")
-        others = near.not_interacting(pin)
-        if not pin.separation_check(others, rule).is_empty():
-            failures.append(f"{name} pin at {shape.dbbox().center()} is closer than {spacing[name]} um to another shape")
-        if not (pin - near).is_empty():
-            top.shapes(drawing).insert(shape.polygon)
-            copied += 1
+# and a merge at the top read only the drawing datatype, where an abutted lane
+# pin would then not meet its neighbour.
+found, undrawn, unwired, faults = pins(layout, top, spacing, draw=not arguments.check)
+failures += faults
+if not found:
+    failures.append(f"no pin shapes on datatype {PIN_DATATYPE} in {top.name}")
 
-for failure in failures[:20]:
-    print(f"FAIL {failure}")
-print(f"draw_pins: {copied} pin shapes copied onto their drawing layers")
+if arguments.check:
+    failures += [f"{pin} has no drawn metal over all of its shape" for pin in undrawn]
+    verdict = f"{found - len(undrawn)} of {found} pin shapes drawn"
+elif not failures:
+    print(f"draw_pins: {len(undrawn)} of {found} pin shapes drawn onto their metal")
+    # The written stream is read back and held to the same check.
+    layout.write(arguments.files[1])
+    layout = db.Layout()
+    layout.read(arguments.files[1])
+    found, undrawn, _, _ = pins(layout, layout.top_cell(), spacing, draw=False)
+    failures += [f"{pin} is not drawn in the written stream" for pin in undrawn]
+    verdict = f"wrote {arguments.files[1]}, every pin shape drawn"
+
 if unwired:
     print(f"draw_pins: no wire at {len(unwired)} pins: {'; '.join(sorted(unwired))}")
-if failures or not copied:
-    print("draw_pins: FAILED")
+for failure in failures[:20]:
+    print(f"FAIL {failure}")
+if len(failures) > 20:
+    print(f"FAIL ... {len(failures) - 20} more")
+if failures:
+    print(f"draw_pins: FAILED, {len(failures)} faults in {source} ({found - len(undrawn)} of {found} pin shapes drawn)")
     sys.exit(1)
-ly.write(target)
-print(f"draw_pins: wrote {target}")
+print(f"draw_pins: {verdict}")
