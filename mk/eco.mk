@@ -33,14 +33,18 @@ ECO_RUN = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/scripts/
 .PHONY: eco eco-run
 
 # A stage like the others (mk/stamps.mk): its stamp lies beside the source
-# block's results, it follows the finish stage's stamp and the filled
-# database, and its result is the ECO variant's GDS.
+# block's results, and it follows the finish stage's stamp and the filled
+# database. Its result is the ECO variant's stream (6_1_merged.gds), into
+# which the pin stage then draws the pin metal as 6_final.gds. The pin stage
+# only reads that stream, so a failed pin drawing never costs a new ECO run.
 eco: finish
 	test -n "$(ECO_VARIANT)" && test "$(ECO_VARIANT)" != "$(ECO_SOURCE_VARIANT)" || \
 	  { echo "eco: ECO_VARIANT must name a variant of its own"; exit 1; }
 	@+MOORHEN_ADOPT=$(ADOPT) bash mk/stage.sh $(ECO_SOURCE_RESULTS) eco_$(ECO_VARIANT) \
-		../$(ECO_VARIANT)/6_final.gds finish 6_1_fill.odb '$(ECO_SETTINGS)' $(ECO_INPUTS) -- \
+		../$(ECO_VARIANT)/6_1_merged.gds finish 6_1_fill.odb '$(ECO_SETTINGS)' $(ECO_INPUTS) -- \
 		$(MAKE) --no-print-directory eco-run
+	@+$(MAKE) --no-print-directory pins PINS_VARIANT=$(ECO_VARIANT) \
+		PINS_PREVIOUS=../$(ECO_SOURCE_VARIANT)/eco_$(ECO_VARIANT)
 
 eco-run:
 	test -e $(ECO_SOURCE) || { echo "eco: no routed block $(ECO_SOURCE)"; exit 1; }

@@ -1,5 +1,6 @@
 # Hand-off views of the final block, of the variant given (make signoff
-# passes FLOW_VARIANT=eco, the ECO stage's block).
+# passes FLOW_VARIANT=eco, the ECO stage's block). The GDS is the variant's
+# own, with the pin metal that its pin stage drew.
 FINAL = $(RESULTS)
 HANDOFF = $(CURDIR)/build/handoff
 TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
@@ -19,7 +20,9 @@ handoff:
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/write_lef.tcl RUN_LOG_NAME_STEM=write_lef \
 		MOORHEN_ODB=$(FINAL)/6_final.odb MOORHEN_LEF=$(HANDOFF)/moorhen_det.lef run
 	test -s $(HANDOFF)/moorhen_det.lef
-	$(PYTHON_EXE) flow/scripts/draw_pins.py $(FINAL)/6_final.gds $(HANDOFF)/moorhen_det.gds $(TECH_LEF)
+	cp $(FINAL)/6_final.gds $(HANDOFF)/moorhen_det.gds
+	cmp $(FINAL)/6_final.gds $(HANDOFF)/moorhen_det.gds
+	$(DRAW_PINS) --check $(HANDOFF)/moorhen_det.gds $(TECH_LEF)
 
 	cp $(FINAL)/6_final.v $(HANDOFF)/moorhen_det.v
 	cp $(FINAL)/6_final.spef $(HANDOFF)/moorhen_det.spef

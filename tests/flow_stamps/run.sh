@@ -106,10 +106,18 @@ do-3_3_place_gp: ; @$(call result,3_3_place_gp.odb,global_place)
 do-3_place: ; @$(call result,3_place.odb,place)
 do-4_cts: ; @$(call result,4_cts.odb,cts)
 do-route: ; @$(call result,5_route.odb,route)
-do-gds: ; @$(call result,6_final.gds,$(if $(filter base,$(FLOW_VARIANT)),finish,eco))
+do-gds: ; @$(call result,6_1_merged.gds,$(if $(filter base,$(FLOW_VARIANT)),finish,eco)) && \
+	cp $(RESULTS)/6_1_merged.gds $(RESULTS)/6_final.gds
 # The filled block, and each route round of the ECO (a run of eco_repair.tcl)
 do-finish run: ; @test "$@" != "$(FAIL)" && mkdir -p $(RESULTS) && echo "$@ $$(date +%s%N)" > $(RESULTS)/6_1_fill.odb
 .DEFAULT: ; @:
+EOF
+
+# Stand-in for the pin drawing, which fails while pins.fail exists
+cat > "$scratch/draw_pins.sh" <<'EOF'
+log=$1 source=$2 target=$3
+test ! -e "$(dirname "$log")/pins.fail" && cp "$source" "$target" && echo pinned >> "$target" &&
+  echo "$(basename "$(dirname "$target")") pins" >> "$log"
 EOF
 
 work=$scratch/work
@@ -126,7 +134,8 @@ flow_make() {
   shift
   : > "$log"
   make -C "$tree" --no-print-directory WORK_HOME="$work" STAGE_LOG="$log" \
-    ORFS="\$(MAKE) --no-print-directory -f $scratch/flow.mk" "$@" > "$scratch/make.log" 2>&1
+    ORFS="\$(MAKE) --no-print-directory -f $scratch/flow.mk" DRAW_PINS="bash $scratch/draw_pins.sh $log" \
+    "$@" > "$scratch/make.log" 2>&1
 }
 
 # check NAME "EXPECTED STAGES" TREE TARGET [MAKE ARGUMENTS]
@@ -227,21 +236,54 @@ else
 fi
 check "after the failed ADOPT=1" "route finish" "$scratch/second" finish
 
-# The ECO stage follows the finish stage and its own scripts and settings
-check "ECO stage" "eco/eco" "$scratch/second" eco
+# The ECO stage follows the finish stage and its own scripts and settings,
+# and the pin stage follows the ECO stage
+check "ECO stage" "eco/eco eco/pins" "$scratch/second" eco
 check "ECO stage again" "" "$scratch/second" eco
 echo "# Edited" >> "$scratch/second/flow/scripts/eco_util.tcl"
-check "ECO script" "eco/eco" "$scratch/second" eco
-check "ECO setting" "eco/eco" "$scratch/second" eco ECO_HOLD_MARGIN=7
-check "ECO setting back" "eco/eco" "$scratch/second" eco
+check "ECO script" "eco/eco eco/pins" "$scratch/second" eco
+check "ECO setting" "eco/eco eco/pins" "$scratch/second" eco ECO_HOLD_MARGIN=7
+check "ECO setting back" "eco/eco eco/pins" "$scratch/second" eco
 echo "export GLOBAL_ROUTE_ARGS = -verbose -congestion_iterations 10" >> "$scratch/second/flow/config/route.mk"
-check "route setting before the ECO" "route finish eco/eco" "$scratch/second" eco
+check "route setting before the ECO" "route finish eco/eco eco/pins" "$scratch/second" eco
 if flow_make "$scratch/second" FAIL=run ECO_HOLD_MARGIN=6 eco; then
   fail "failing ECO round: make passed"
 else
   echo "PASS failing ECO round: make failed"
 fi
-check "after the failed ECO round" "eco/eco" "$scratch/second" eco ECO_HOLD_MARGIN=6
+check "after the failed ECO round" "eco/eco eco/pins" "$scratch/second" eco ECO_HOLD_MARGIN=6
+
+# The pin stage runs alone when its script or the ECO's stream changes, and a
+# failed drawing leaves the ECO stage up to date
+eco_results=$work/results/asap7/moorhen_det/eco
+echo "# Edited" >> "$scratch/second/flow/scripts/draw_pins.py"
+check "pin script" "eco/pins" "$scratch/second" eco ECO_HOLD_MARGIN=6
+grep -q pinned "$eco_results/6_final.gds" || fail "pin script: 6_final.gds is not the pinned stream"
+echo "edited" >> "$eco_results/6_1_merged.gds"
+check "ECO stream" "eco/pins" "$scratch/second" eco ECO_HOLD_MARGIN=6
+echo "# Edited again" >> "$scratch/second/flow/scripts/draw_pins.py"
+touch "$scratch/pins.fail"
+if flow_make "$scratch/second" ECO_HOLD_MARGIN=6 eco; then
+  fail "failing pin drawing: make passed"
+else
+  echo "PASS failing pin drawing: make failed"
+fi
+rm "$scratch/pins.fail"
+check "after the failed pin drawing" "eco/pins" "$scratch/second" eco ECO_HOLD_MARGIN=6
+
+# make -n runs no drawing
+echo "# Edited once more" >> "$scratch/second/flow/scripts/draw_pins.py"
+flow_make "$scratch/second" -n ECO_HOLD_MARGIN=6 eco || fail "make -n eco failed"
+if grep -q "^pins: running, changed flow/scripts/draw_pins.py" "$scratch/make.log" && [ ! -s "$log" ]; then
+  echo "PASS make -n eco: pins would run, ran []"
+else
+  fail "make -n eco: ran [$(tr '\n' ' ' < "$log")]"
+fi
+check "after make -n eco" "eco/pins" "$scratch/second" eco ECO_HOLD_MARGIN=6
+
+# Another ECO variant keeps its own ECO and pin stamps
+check "second ECO variant" "llr_clip/eco llr_clip/pins" "$scratch/second" eco ECO_VARIANT=llr_clip ECO_HOLD_MARGIN=6
+check "first ECO variant after it" "" "$scratch/second" eco ECO_HOLD_MARGIN=6
 
 if [ $failures -ne 0 ]; then
   echo "FAIL: $failures stamp checks failed"
