@@ -341,7 +341,7 @@ def parse_case(words):
     sectors = []
     for _ in range(count):
         header = words[position]
-        assert header & 0xF0FF0000 == 0
+        assert header & 0xF0E00000 == 0
         set_index = header >> 24
         n_steps = header & 0xFFFF
         assert 1 <= n_steps
@@ -383,6 +383,7 @@ def test_vector_files_format(nctx):
     assert lengths["short"] == [1, 2, 20, 63, 64, 65, 84, 127, 128, 129, 130, 191, 193, 255]
     assert [s for s, _, _ in parsed["short"]] == list(range(14))
     assert lengths["highsnr"] == [320] * 4
+    assert lengths["highsnr_clip"] == [320] * 8
     assert len(lengths["random"]) == 24 and all(1 <= n <= 400 for n in lengths["random"])
     assert {129, 130} <= set(lengths["random"])
     assert len(lengths["gaps"]) == 12 and all(192 <= n <= 255 for n in lengths["gaps"])

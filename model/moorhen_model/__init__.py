@@ -4,6 +4,9 @@ from .detector import (
     acs_step,
     acs_step_unbounded,
     branch_metrics,
+    clip,
+    clip_outputs,
+    clip_window,
     decode_sector,
     llr_step,
     output_order,
@@ -11,4 +14,5 @@ from .detector import (
     residuals,
     trace_sector,
     unpack_word,
+    window_levels,
 )

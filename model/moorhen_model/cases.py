@@ -64,6 +64,7 @@ def predictor_image(nctx):
 class Sector:
     set_index: int
     steps: list
+    level: int = 0
 
 
 def make_sector(rng, nctx, set_index, n_steps, quality=0.0, runs=0, snr_db=None):
@@ -108,6 +109,13 @@ def case_highsnr(rng, nctx):
             for set_index, quality in zip(HIGH_SNR_SETS, (0.0, 0.0, 2.0, 4.0))]
 
 
+def case_highsnr_clip(rng, nctx):
+    """The high-SNR sectors again at clip levels 1 and 31. Nearly every LLR
+    of them saturates, so level 31 turns each -32 into -31."""
+    sectors = case_highsnr(rng, nctx)
+    return [replace(sector, level=level) for level in (1, 31) for sector in sectors]
+
+
 def case_random(rng, nctx):
     sectors = []
     for i in range(24):
@@ -143,6 +151,7 @@ CASES = {
     "workload": (case_workload, 11),
     "short": (case_short, 12),
     "highsnr": (case_highsnr, 13),
+    "highsnr_clip": (case_highsnr_clip, 13),
     "random": (case_random, 14),
     "gaps": (case_gaps, 15),
     "protocol": (case_protocol, 16),
@@ -160,9 +169,10 @@ def build_case(name, nctx):
 # Every file is a $readmemh image of 32-bit words, one per line, after one
 # comment line. predictor.mem holds the 256 words of the predictor SRAM. A
 # case file holds the word 4D444554 and the number of sectors, then for each
-# sector a header (set in bits 27:24, steps in 15:0), the step words (y0 in
-# 5:0, y1 in 13:8, la0 in 21:16, la1 in 29:24) and the expected words in
-# output order (le0 in 5:0, le1 in 13:8, step index in 31:16). The word
+# sector a header (set in bits 27:24, LLR_CLIP level in 20:16, steps in
+# 15:0), the step words (y0 in 5:0, y1 in 13:8, la0 in 21:16, la1 in 29:24)
+# and the expected words in output order (le0 in 5:0, le1 in 13:8, step
+# index in 31:16), clipped at the header's level. The word
 # FFFFFFFF follows the last sector.
 
 def step_word(y0, y1, la0, la1):
@@ -178,9 +188,9 @@ def case_words(sectors, nctx):
     words = [MAGIC, len(sectors)]
     for sector in sectors:
         n_steps = len(sector.steps)
-        words.append(sector.set_index << 24 | n_steps)
+        words.append(sector.set_index << 24 | sector.level << 16 | n_steps)
         words.extend(step_word(*step) for step in sector.steps)
-        outputs = decode_sector(sector.steps, sets[sector.set_index].words, nctx)
+        outputs = decode_sector(sector.steps, sets[sector.set_index].words, nctx, levels=sector.level)
         words.extend(expected_word(k, *llr) for k, llr in zip(output_order(n_steps), outputs))
     words.append(END)
     return words

@@ -249,6 +249,29 @@ def llr_step(alpha, gamma, beta, la0, la1):
     return extrinsic(llr_values(alpha, gamma, beta), la0, la1)
 
 
+# Clip level
+
+CLIP_MAX = 31
+
+
+def check_level(level):
+    if not 0 <= level <= CLIP_MAX:
+        raise ValueError(f"clip level must be 0 to {CLIP_MAX}, got {level}")
+
+
+def clip(value, level):
+    """A saturated LLR limited to -level..+level. Level 0 leaves it alone."""
+    check_level(level)
+    if level == 0:
+        return value
+    return -level if value < -level else level if value > level else value
+
+
+def clip_window(outputs, level):
+    """(le0, le1) pairs of one window clipped at its level."""
+    return [(clip(le0, level), clip(le1, level)) for le0, le1 in outputs]
+
+
 # Sector
 
 def window_bounds(n_steps):
@@ -261,6 +284,28 @@ def output_order(n_steps):
     for first, end in window_bounds(n_steps):
         order.extend(range(end - 1, first - 1, -1))
     return order
+
+
+def window_levels(levels, n_steps):
+    """Clip level of every window, from one level for the sector or one per window."""
+    count = len(window_bounds(n_steps))
+    if isinstance(levels, int):
+        levels = [levels] * count
+    levels = list(levels)
+    if len(levels) != count:
+        raise ValueError(f"{count} windows need {count} levels, got {len(levels)}")
+    for level in levels:
+        check_level(level)
+    return levels
+
+
+def clip_outputs(outputs, n_steps, levels):
+    """Sector outputs in output order, each window clipped at its own level."""
+    clipped = []
+    for (first, end), level in zip(window_bounds(n_steps), window_levels(levels, n_steps)):
+        start = len(clipped)
+        clipped.extend(clip_window(outputs[start:start + end - first], level))
+    return clipped
 
 
 def check_steps(steps):
@@ -285,11 +330,13 @@ def sector_branch_metrics(steps, coef_words, nctx):
     return residual_list, gamma_list
 
 
-def trace_sector(steps, coef_words, nctx, arithmetic="exact"):
+def trace_sector(steps, coef_words, nctx, arithmetic="exact", levels=0):
     """Run the windowed schedule of one sector and keep every intermediate.
 
     arithmetic is "exact" (hardware, ten-bit compare), "plain" (hardware
     with the faulty nine-bit compare) or "unbounded" (plain integers).
+    levels is the LLR_CLIP level of the whole sector or a list with one
+    level per window.
     """
     if arithmetic == "unbounded":
         def step_acs(metrics, gamma, backward):
@@ -331,7 +378,8 @@ def trace_sector(steps, coef_words, nctx, arithmetic="exact"):
             metrics = step_acs(metrics, gamma_list[k], True)
 
     # beta[k] holds beta_k+1 as the LLR unit of step k sees it
-    outputs = [extrinsic(llr[k], steps[k][2], steps[k][3]) for k in order]
+    saturated = [extrinsic(llr[k], steps[k][2], steps[k][3]) for k in order]
+    outputs = clip_outputs(saturated, n_steps, levels)
     return {
         "residuals": residual_list,
         "gamma": gamma_list,
@@ -340,10 +388,12 @@ def trace_sector(steps, coef_words, nctx, arithmetic="exact"):
         "boundary": boundary,
         "llr": llr,
         "order": order,
+        "saturated": saturated,
+        "levels": window_levels(levels, n_steps),
         "outputs": outputs,
     }
 
 
-def decode_sector(steps, coef_words, nctx, arithmetic="exact"):
-    """Extrinsic (le0, le1) of one sector in output order."""
-    return trace_sector(steps, coef_words, nctx, arithmetic)["outputs"]
+def decode_sector(steps, coef_words, nctx, arithmetic="exact", levels=0):
+    """Extrinsic (le0, le1) of one sector in output order, clipped at levels."""
+    return trace_sector(steps, coef_words, nctx, arithmetic, levels)["outputs"]
