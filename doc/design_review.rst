@@ -188,3 +188,111 @@ argument, and model tests by their pytest name in ``tests/test_model.py``.
        minimum reset length is derived with the clocks running.
      - Gate-level simulation from random and all-ones starts, and
        ``rst_both`` at the minimum reset length.
+
+Review of the LLR clip level
+----------------------------
+
+Before its RTL, the LLR clip level of release 1.2 and its ECO plan
+(*Moorhen-DET LLR clip level ECO*) were reviewed by one reviewer who saw only
+the statement of work, the specification and the plan. Cases 18 to 27 are
+its findings, and each fix is part of the specification or of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - The held level loads at t(w) + 212, the edge that also loads the
+       window's first LLR. Bounds taken from the held level alone clip that
+       LLR at the previous window's level: with a write of 3 at ``aclk`` edge
+       t(w) + 208 and a one-step window, its LLR of -20 leaves as -20. A flag
+       one stage earlier instead misses a write at t(w) + 211.
+     - High
+     - The bound is ``first ? LEVEL : held``, and ``held`` loads ``LEVEL``
+       on ``first``. Only the first LLR reads ``LEVEL``, over one ``clk``
+       period.
+     - ``random``: writes that take effect from t(w) + 208 to t(w) + 214
+       for both parities of t(w), and a one-step window.
+   * - 19
+     - Cones copied down to registers take the 12-bit subtraction and the
+       saturation of the last LLR stage with them, and the plan did not say
+       how a changed cone is told from one that ABC only restructured.
+       Every register would count as changed by structure alone.
+     - High
+     - A register counts as changed only where a proof with register and
+       port cut points finds its function changed or cannot decide. The
+       dry run gives the cells added and removed, which become goals.
+     - The cone diff's own test, the ECO's change report, ``equiv`` and the
+       frozen goals on the ECO's configuration, setup at SS on ``llr_le*``.
+   * - 20
+     - The nearest leaf may be the output of an enable clock gate, for
+       example the one of ``CTRL`` byte 0. ``LEVEL`` would then load only on
+       ``CTRL`` writes and read back 0.
+     - Medium
+     - New flops take only leaves that reach ``aclk`` or the backward
+       unit's gate through buffers and inverters.
+     - ``axi`` write and read back, ``equiv`` clocks.
+   * - 21
+     - The clip as planned compares after the subtraction's carry, on a
+       stage with 85.6 ps of slack at SS, and the ECO cannot move start
+       cells.
+     - Medium
+     - The compares take L = M1 - M0 against la plus and minus the bound in
+       parallel with the subtraction, with one mux after the saturation.
+       Synthesis of ``det_llr`` must show under 40 ps added.
+     - ``det_llr`` synthesis before and after, ``signoff`` setup at SS.
+   * - 22
+     - Back-to-back sectors: a write meant for sector B at B's start also
+       reaches the last three windows of sector A, whose first LLRs leave
+       at t(B) + 20, + 84 and + 148. A bench that keys the level by sector
+       fails a correct block.
+     - Medium
+     - The bench derives each window's level from the ``aclk`` edge that
+       raises ``s_axi_bvalid`` and from t(w) + 212, and gives the model a
+       level for each window.
+     - ``random``: back-to-back sectors with writes near B's start.
+   * - 23
+     - The reset rules show only on ``llr_*`` with a window in flight, and
+       the ``axi`` run decodes nothing. An RTL that also clears the held
+       level on ``s_axi_aresetn`` would pass.
+     - Medium
+     - The reset cases run with traffic: ``s_axi_aresetn`` in mid-window at
+       a level of 5, and a write during ``rst_n``.
+     - ``random``, bit-exact against the model.
+   * - 24
+     - Ten new flops beside the ``llr_le*`` registers all take one leaf,
+       which may go over 24 clock pins, and a ``LEVEL`` flop placed between
+       its south and north loads stretches its ``aclk`` leaf.
+     - Medium
+     - Each flop goes next to a leaf of the right kind that stays at 24
+       pins or fewer, and the data wire goes the distance.
+     - Own clock report at every corner on the ECO's block.
+   * - 25
+     - The ECO's design file names patched sources that only make creates,
+       so its checks fail on a clean checkout or are left out of CI.
+     - Medium
+     - A make target applies the series, and CI runs it before the ECO's
+       design, bench, coverage and mutant checks.
+     - CI on a clean checkout.
+   * - 26
+     - "Every other wire held" did not say how, and the router moves
+       neighbours and clock trunks even when they are marked fixed. A goal
+       on rerouted nets taken from a trial that disturbed a trunk would pass
+       the same fault.
+     - Low
+     - Held nets become special nets, as in the base flow's ECO stage. The
+       goal comes from the changed nets plus a stated margin, and the ECO
+       fails if a clock net above the leaves is routed again.
+     - ``nets_rerouted`` goal, own clock report on the ECO's block.
+   * - 27
+     - A blanket removal and refill of fill changes thousands of start
+       cells, which the frozen placement counts.
+     - Low
+     - Only fill that overlaps a new cell's site is removed, and it is
+       listed among the exceptions. The goals count cells without fill.
+     - ``frozen`` placement and figures on the ECO's configuration.

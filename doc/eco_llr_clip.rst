@@ -15,9 +15,12 @@ Logic change
 The register sits in the AXI slave at word address 6 and adds one decode and
 one read data input. The clip sits in the last stage of ``det_llr``, between
 the saturation and the ``llr_le*`` output registers. A flag that marks a
-window's first LLR travels down the LLR pipeline beside its valid bit, and on
-that flag the output stage takes ``LEVEL`` into a held level register that
-clips the rest of the window. We expect about 20 new flops:
+window's first LLR travels down the LLR pipeline beside its valid bit. The
+output stage clips with the bound ``first ? LEVEL : held``, and ``held``
+loads ``LEVEL`` when ``first`` is set, at t(w) + 212. So only the first LLR
+of a window reads ``LEVEL`` directly, over one ``clk`` period from the
+``aclk`` register, and the rest of the window reads ``held``. We expect
+about 20 new flops:
 
 ======================== ===== ======= =============================================
 Registers                Flops Clock   Change
@@ -31,9 +34,14 @@ held level               5     bwd_clk new, loads at the window's first LLR
 ======================== ===== ======= =============================================
 
 The last stage of ``det_llr`` already carries the 12-bit subtraction and the
-saturation, so the clip compares the 12-bit extrinsic value against bounds
-taken from the held level, in parallel with the saturation compares. The
-patch is checked for this path's depth at synthesis, before the ECO runs.
+saturation, and the base block has 85.6 ps of setup slack at SS on its
+worst output register (``llr_le0[3]``, 140 ps on the best). A compare of the
+extrinsic value against a variable bound would follow the subtraction's
+carry. The clip therefore compares L = M1 - M0 against la + bound and
+la - bound, which come from registers in parallel with the subtraction, and
+one mux level after the saturation selects +bound, -bound or the saturated
+value. Synthesis of ``det_llr`` alone at SS must show less than 40 ps added
+to this stage before the ECO runs.
 
 Sources and synthesis
 ---------------------
@@ -49,9 +57,13 @@ Cone copy
 ---------
 
 Registers keep their RTL names in both netlists, while gate and net names
-differ. A register is changed when its next-state cone in the patched
-netlist differs from the base netlist's, and new when the base netlist lacks
-it. For each changed or new register, the ECO script:
+differ. A register is new when the base netlist lacks it. Flat ABC mapping
+can restructure cones that the patch did not touch, so a structural
+difference alone does not make a register changed. A register whose cone
+differs is compared with the base netlist's by a proof, with register
+outputs and ports as cut points, and it counts as changed only where the
+two functions differ or the proof is undecided. For each changed or new
+register, the ECO script:
 
 1. copies its D cone from the patched netlist into the database, down to
    register outputs and ports, whose nets it finds by register and port
@@ -66,21 +78,28 @@ the frozen tree. It builds the enable as a hold mux in front of D instead,
 and ``equiv`` proves a clock gate as an enable.
 
 New flops are scan flops of the kinds that the base flow's scan swap uses.
-Each one is clocked from the nearest existing leaf net of its own clock
-(``aclk`` for the register, the backward unit's gated clock for the LLR
-flops), takes ``scan_en`` on its scan enable, and is stitched into a chain
-of its clock next to its nearest chain neighbour. The seven ``clk`` chains stay
-within 2% of each other.
+Each one is clocked from an existing leaf net of its own clock: a leaf that
+reaches the ``aclk`` port (for ``LEVEL``) or the backward unit's clock gate
+(for the LLR flops) through buffers and inverters alone, never the output
+of an enable clock gate, and one that stays at 24 clock pins or fewer with
+the new flop. The flop is placed next to that leaf's sinks, and the data
+wire rather than the clock wire goes the distance. It takes ``scan_en`` on
+its scan enable and is stitched into a chain of its clock next to its
+nearest chain neighbour. The seven ``clk`` chains stay within 2% of each
+other: even ten new flops in one chain give 902 against 891 (1.2%).
 
 Placement, routing and stream
 -----------------------------
 
-Fill cells are removed, and each new cell is put at the centre of the cells
-it connects to and legalized with every cell of the start database locked,
-so no start cell moves. Timing is repaired on the new cells and nets only.
-The changed nets are then routed in rounds as in the base flow's ECO stage,
-with every other wire held, and the block is filled, extracted in a session
-of its own and streamed. The GDS gets the same pin drawing as the base
+Only the fill cells that overlap the sites chosen for new cells are
+removed, and they are listed with the other exceptions. Each new gate is put
+next to its loads, each new flop next to its clock leaf, and both are
+legalized with every cell of the start database locked, so no start cell
+moves. Timing is repaired on the new cells and nets only. The changed nets
+are then routed in rounds as in the base flow's ECO stage, with every other
+wire held as a special net, and the gaps are filled, the block extracted in
+a session of its own and streamed. The ECO fails if a clock net above the
+leaves is routed again. The GDS gets the same pin drawing as the base
 block's, so that its hand-off GDS is its signed-off GDS.
 
 Sign-off
@@ -93,9 +112,14 @@ from the base block's final database and keeps ``ports``, ``pins``,
 ``pin_order``, ``outline``, ``placement`` and ``clock_tree``. The removed
 cone cells and the added flops are listed as exceptions, each with its
 reason. Its own targets are goals on the frozen figures: cells added and
-removed from the patch's size, no cell moved, and a bound on the rerouted
-nets from a trial ECO run, because held nets that a later round frees count
-as rerouted too.
+removed from the patch's size (fill aside), no cell moved, and a bound on
+the rerouted nets from the count of changed nets in a trial ECO run plus a
+stated margin, because held nets that a later round frees count as rerouted
+too.
+
+The patched sources exist only after make applies the series, so CI makes
+them before it runs the design, bench, coverage and mutant checks of the
+ECO's configuration.
 
 ``make signoff`` builds and signs off both blocks and runs the own scripts on
 both.
@@ -106,16 +130,23 @@ Testbench
 The testbench keeps its twelve runs. The new cases go inside existing runs,
 each compared bit for bit with the model at the level it applies:
 
-========== ===========================================================
-Run        Clip cases
-========== ===========================================================
-``axi``    reset value, write and read back, strobes, ``s_axi_aresetn``
-           and ``rst_n`` behaviour; the unlisted address probe moves to
-           0x024
+=========== ===========================================================
+Run         Clip cases
+=========== ===========================================================
+``axi``     reset value, write and read back, strobes, the unlisted
+            address probe moved to 0x024
 ``highsnr`` levels 1 and 31 on saturated LLRs
-``random`` a random level for each sector, writes in mid-sector and in
-           mid-window
-========== ===========================================================
+``random``  a random level for each window, writes in mid-sector and in
+            mid-window, writes that take effect from t(w) + 208 to
+            t(w) + 214 for both parities of t(w), a one-step window,
+            back-to-back sectors, ``s_axi_aresetn`` in mid-window and a
+            write during ``rst_n``
+=========== ===========================================================
 
-Every run keeps its checks at level 0, and ``workload`` stays at level 0.
-The smoke bench's unlisted address probe moves to 0x024 too.
+The bench takes the ``aclk`` edge at which ``s_axi_bvalid`` rises as the
+moment a write takes effect, and derives the level of each window from it
+and t(w) + 212, since a write meant for a new sector can also reach the last
+windows of the sector before it. The reset cases need windows in flight, so
+they run with traffic. Every run keeps its checks at level 0, and
+``workload`` stays at level 0. The smoke bench's unlisted address probe
+moves to 0x024 too.
