@@ -189,13 +189,14 @@ argument, and model tests by their pytest name in ``tests/test_model.py``.
      - Gate-level simulation from random and all-ones starts, and
        ``rst_both`` at the minimum reset length.
 
-Review of the LLR clip level
-----------------------------
+Review of the release 1.2 job
+-----------------------------
 
-Before its RTL, the LLR clip level of release 1.2 and its ECO plan
-(*Moorhen-DET LLR clip level ECO*) were reviewed by one reviewer who saw only
-the statement of work, the specification and the plan. Cases 18 to 27 are
-its findings, and each fix is part of the specification or of the plan.
+The plan of release 1.2, three hand-off fixes of release 1.1 and then the
+``LLR_CLIP`` register as a functional ECO on the released database, was read
+against the requirements, the released design and the rules of the
+sign-off tool. Cases 18 to 22 are its findings, fixed in the plan before
+the work began.
 
 .. list-table::
    :header-rows: 1
@@ -207,6 +208,61 @@ its findings, and each fix is part of the specification or of the plan.
      - Fix
      - Covered by
    * - 18
+     - New bench runs for the clip level would make a thirteenth run, and
+       the bench may hold twelve at most. An extra bench does not count at
+       a release.
+     - High
+     - The new cases go inside existing runs. Each run's checks at level 0
+       stay, and ``workload`` stays at level 0.
+     - ``signoff`` design and bench on the ECO's configuration.
+   * - 19
+     - The ``axi`` run and the smoke bench probe 0x018 as unmapped and write
+       all ones there, so mapping ``LLR_CLIP`` there fails them and leaves a
+       level of 31 under a model at 0.
+     - High
+     - The patch moves those probes to 0x024 and changes no other check.
+     - ``axi`` and the smoke bench on the patched sources.
+   * - 20
+     - The frozen synthesis gives every register with an enable its own
+       clock gate. Copying only the D cones loses the enable, and copying
+       the gate adds a clock tree cell that the frozen clock tree rejects.
+     - Medium
+     - The ECO builds each new enable as a hold mux in front of D, on an
+       existing leaf. ``equiv`` proves a clock gate as an enable.
+     - ``signoff`` equiv and frozen on the ECO's configuration.
+   * - 21
+     - A bound on rerouted nets from the patch's size alone fails, since
+       held nets that later rounds free count too (88 of 102 in run 13).
+     - Medium
+     - The bound is set from a trial ECO run before the signed run.
+     - ``signoff`` goals on the ECO's configuration.
+   * - 22
+     - From release 1.1 the ECO would lack the GDS pin drawing and any
+       shift-mode repair of the fixes, and its GDS would again differ from
+       the shipped one.
+     - Medium
+     - The ECO starts from the base block that the fixes sign off and
+       streams its GDS with the same pin drawing.
+     - ``make handoff`` on the ECO's block, comparing the two GDS files.
+
+Review of the LLR clip level
+----------------------------
+
+Before its RTL, the LLR clip level of release 1.2 and its ECO plan
+(*Moorhen-DET LLR clip level ECO*) were reviewed by one reviewer who saw only
+the statement of work, the specification and the plan. Cases 23 to 32 are
+its findings, and each fix is part of the specification or of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 23
      - The held level loads at t(w) + 212, the edge that also loads the
        window's first LLR. Bounds taken from the held level alone clip that
        LLR at the previous window's level: with a write of 3 at ``aclk`` edge
@@ -218,7 +274,7 @@ its findings, and each fix is part of the specification or of the plan.
        period.
      - ``random``: writes that take effect from t(w) + 208 to t(w) + 214
        for both parities of t(w), and a one-step window.
-   * - 19
+   * - 24
      - Cones copied down to registers take the 12-bit subtraction and the
        saturation of the last LLR stage with them, and the plan did not say
        how a changed cone is told from one that ABC only restructured.
@@ -229,7 +285,7 @@ its findings, and each fix is part of the specification or of the plan.
        dry run gives the cells added and removed, which become goals.
      - The cone diff's own test, the ECO's change report, ``equiv`` and the
        frozen goals on the ECO's configuration, setup at SS on ``llr_le*``.
-   * - 20
+   * - 25
      - The nearest leaf may be the output of an enable clock gate, for
        example the one of ``CTRL`` byte 0. ``LEVEL`` would then load only on
        ``CTRL`` writes and read back 0.
@@ -237,7 +293,7 @@ its findings, and each fix is part of the specification or of the plan.
      - New flops take only leaves that reach ``aclk`` or the backward
        unit's gate through buffers and inverters.
      - ``axi`` write and read back, ``equiv`` clocks.
-   * - 21
+   * - 26
      - The clip as planned compares after the subtraction's carry, on a
        stage with 85.6 ps of slack at SS, and the ECO cannot move start
        cells.
@@ -246,7 +302,7 @@ its findings, and each fix is part of the specification or of the plan.
        parallel with the subtraction, with one mux after the saturation.
        Synthesis of ``det_llr`` must show under 40 ps added.
      - ``det_llr`` synthesis before and after, ``signoff`` setup at SS.
-   * - 22
+   * - 27
      - Back-to-back sectors: a write meant for sector B at B's start also
        reaches the last three windows of sector A, whose first LLRs leave
        at t(B) + 20, + 84 and + 148. A bench that keys the level by sector
@@ -256,7 +312,7 @@ its findings, and each fix is part of the specification or of the plan.
        raises ``s_axi_bvalid`` and from t(w) + 212, and gives the model a
        level for each window.
      - ``random``: back-to-back sectors with writes near B's start.
-   * - 23
+   * - 28
      - The reset rules show only on ``llr_*`` with a window in flight, and
        the ``axi`` run decodes nothing. An RTL that also clears the held
        level on ``s_axi_aresetn`` would pass.
@@ -264,7 +320,7 @@ its findings, and each fix is part of the specification or of the plan.
      - The reset cases run with traffic: ``s_axi_aresetn`` in mid-window at
        a level of 5, and a write during ``rst_n``.
      - ``random``, bit-exact against the model.
-   * - 24
+   * - 29
      - Ten new flops beside the ``llr_le*`` registers all take one leaf,
        which may go over 24 clock pins, and a ``LEVEL`` flop placed between
        its south and north loads stretches its ``aclk`` leaf.
@@ -272,14 +328,14 @@ its findings, and each fix is part of the specification or of the plan.
      - Each flop goes next to a leaf of the right kind that stays at 24
        pins or fewer, and the data wire goes the distance.
      - Own clock report at every corner on the ECO's block.
-   * - 25
+   * - 30
      - The ECO's design file names patched sources that only make creates,
        so its checks fail on a clean checkout or are left out of CI.
      - Medium
      - A make target applies the series, and CI runs it before the ECO's
        design, bench, coverage and mutant checks.
      - CI on a clean checkout.
-   * - 26
+   * - 31
      - "Every other wire held" did not say how, and the router moves
        neighbours and clock trunks even when they are marked fixed. A goal
        on rerouted nets taken from a trial that disturbed a trunk would pass
@@ -289,7 +345,7 @@ its findings, and each fix is part of the specification or of the plan.
        goal comes from the changed nets plus a stated margin, and the ECO
        fails if a clock net above the leaves is routed again.
      - ``nets_rerouted`` goal, own clock report on the ECO's block.
-   * - 27
+   * - 32
      - A blanket removal and refill of fill changes thousands of start
        cells, which the frozen placement counts.
      - Low
