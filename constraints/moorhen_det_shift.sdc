@@ -8,12 +8,12 @@ create_clock -name aclk -period 5000 [get_ports aclk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Shift holds the scan enable high.
-set_case_analysis 1 [get_ports scan_en]
-
 source constraints/moorhen_det_common.sdc
 
-# Every port at 2 ns, each on the clock of the logic behind it
+# Every port at 2 ns, each on the clock of the logic behind it. scan_en is
+# timed like the other inputs rather than held high, so that its paths into
+# every scan enable and clock gate test enable are checked, and the capture
+# cycles (scan_en low) are timed at 200 MHz as well.
 set core_clock [at_mean_arrival clk]
 set core_inputs [get_ports {lane_i_* rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_outputs [get_ports {lane_o_* llr_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
