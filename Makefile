@@ -248,3 +248,4 @@ include mk/views.mk
 include mk/eco.mk
 include mk/handoff.mk
 include mk/scan.mk
+include mk/llr_clip_layout.mk
