@@ -233,12 +233,14 @@ View                       Covers                                       Leaves o
 
 The flow streams each port's shape onto the pin layer only (40/251 for M4),
 and the router's wire stops 0.16 to 0.19 um short of the die edge. The kit's
-DRC deck and any merge at the top read only the drawing layer, so ``make
-handoff`` copies every pin shape onto the drawing layer of its metal
-(``draw_pins.py``) and fails when another shape comes within the minimum
-spacing of a pin. Note that the GDS checked by ``signoff`` is the flow's,
-without these copies. The four unread address bits (``s_axi_awaddr[1:0]``,
-``s_axi_araddr[1:0]``) have a pin but no wire.
+DRC deck and any merge at the top read only the drawing layer, so the flow's
+last step draws every pin shape onto the drawing layer of its metal
+(``draw_pins.py``, a stamped stage after the ECO) in the block's own GDS. It
+fails when another shape comes within the minimum spacing of a pin. The GDS
+that ``signoff`` checks is therefore the hand-off GDS: ``make handoff``
+copies it, compares the copy byte for byte, and fails when any pin shape
+lacks its drawn metal. The four unread address bits (``s_axi_awaddr[1:0]``,
+``s_axi_araddr[1:0]``) have a pin but no wire, and get only the drawn pin.
 
 The LEF blocks M1 to M7 over the whole die, except for a window over each
 signal pin that reaches one spacing beyond it along its edge, so that an
