@@ -246,6 +246,7 @@ signoff-early-ci:
 
 include mk/views.mk
 include mk/eco.mk
+include mk/llr_clip.mk
 include mk/handoff.mk
 include mk/scan.mk
 include mk/llr_clip_layout.mk
