@@ -71,5 +71,6 @@ llr-clip-diff: llr-clip-synth
 		flow/scripts/eco_cone_diff.py $(LLR_CLIP_BASE_NETLIST) $(LLR_CLIP_RESULTS)/1_2_yosys.v -- \
 		env TMPDIR=/tmp python3 flow/scripts/eco_cone_diff.py \
 		  --base $(LLR_CLIP_BASE_NETLIST) --patched $(LLR_CLIP_RESULTS)/1_2_yosys.v \
-		  --liberty $(LLR_CLIP_LIBERTY) --dont-use $(DONT_USE) --expect $(LLR_CLIP_EXPECT) \
+		  --liberty $(LLR_CLIP_LIBERTY) --dont-use $(foreach cell,$(DONT_USE),'$(cell)') \
+		  --expect $(foreach name,$(LLR_CLIP_EXPECT),'$(name)') \
 		  --report $(LLR_CLIP_BUILD)/cone_diff.rpt --out $(LLR_CLIP_BUILD)/patch.json
