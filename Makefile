@@ -79,23 +79,48 @@ clock-report:
 	done; exit $$status
 
 # Picture of the routed block for the README
+PICTURE_DIR ?= $(CURDIR)/build
+
 picture:
+	mkdir -p $(PICTURE_DIR)
 	QT_QPA_PLATFORM=offscreen $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_picture.tcl \
 		RUN_LOG_NAME_STEM=layout_picture MOORHEN_ODB=$(ODB) \
-		MOORHEN_PICTURE=$(CURDIR)/build/routed.png OR_ARGS=-gui run
-	test -s build/routed.png
-	openroad -no_splash -python -exit flow/scripts/block_picture.py $(ODB) build/routed_block.png
-	test -s build/routed_block.png
+		MOORHEN_PICTURE=$(PICTURE_DIR)/routed.png OR_ARGS=-gui run
+	test -s $(PICTURE_DIR)/routed.png
+	openroad -no_splash -python -exit flow/scripts/block_picture.py $(ODB) $(PICTURE_DIR)/routed_block.png
+	test -s $(PICTURE_DIR)/routed_block.png
 
-# The whole sign-off: the flow to GDS, the ECO stage on the routed block
-# (mk/eco.mk), the command in every mode and corner on the ECO's block, then
-# the project's own scripts on that block
+# The whole sign-off of both released blocks. The base block is the flow to
+# GDS and the ECO stage on the routed block (mk/eco.mk), signed off in every
+# mode and corner, with the project's own scripts on it. The LLR clip block
+# is the functional ECO on the base block's database (mk/llr_clip.mk,
+# mk/llr_clip_layout.mk), signed off and checked the same way. A failure of
+# the first does not stop the second.
 SIGNOFF_FULL = $(CURDIR)/build/signoff_full
+SIGNOFF_LLR_CLIP = $(CURDIR)/build/signoff_llr_clip
+
+.PHONY: signoff-base signoff-llr-clip
 
 signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-llr-clip || status=1; \
+	exit $$status
+
+signoff-base:
 	$(MAKE) --no-print-directory eco
 	signoff run signoff/moorhen_det.toml -D variant=$(ECO_VARIANT) -j $(NUM_CORES) --out $(SIGNOFF_FULL) || true
 	$(MAKE) --no-print-directory own-checks FLOW_VARIANT=$(ECO_VARIANT)
+
+# The clip block's views, hand-off and picture go to folders of their own,
+# and the reset check reads the patched RTL.
+signoff-llr-clip:
+	$(MAKE) --no-print-directory llr-clip
+	$(MAKE) --no-print-directory llr-clip-layout
+	signoff run signoff/moorhen_det_llr_clip.toml -j $(NUM_CORES) --out $(SIGNOFF_LLR_CLIP) || true
+	$(MAKE) --no-print-directory own-checks FLOW_VARIANT=$(LLR_CLIP_LAYOUT_VARIANT) \
+		HANDOFF=$(CURDIR)/build/handoff_llr_clip VIEWS=$(CURDIR)/build/views_llr_clip \
+		PICTURE_DIR=$(CURDIR)/build/llr_clip XPROP_FILES='$(LLR_CLIP_RTL)'
 
 own-checks:
 	status=0; \
@@ -112,8 +137,10 @@ slvt:
 idle-power:
 	checks/idle_power.sh $(ODB)
 
+XPROP_FILES ?=
+
 xprop:
-	checks/reset_xprop.sh
+	checks/reset_xprop.sh $(XPROP_FILES)
 
 # CI stops after global placement, where the checks have all they need. It
 # places without the timing and routability passes, which take most of the
@@ -144,8 +171,10 @@ check-constraints-%:
 	$(MAKE) --no-print-directory check-constraints SDC_FILES=constraints/moorhen_det_$*.sdc
 
 # The synthesis report lies with the variant that ran synthesis: the ECO
-# stage's source for the ECO variant.
-SYNTH_STAT = $(WORK_HOME)/reports/asap7/moorhen_det/$(if $(filter $(ECO_VARIANT),$(FLOW_VARIANT)),$(ECO_SOURCE_VARIANT),$(FLOW_VARIANT))/synth_stat.txt
+# stage's source for the ECO variant, the patched synthesis for the LLR clip
+# block.
+SYNTH_STAT_VARIANT = $(if $(filter $(ECO_VARIANT),$(FLOW_VARIANT)),$(ECO_SOURCE_VARIANT),$(if $(filter $(LLR_CLIP_LAYOUT_VARIANT),$(FLOW_VARIANT)),$(LLR_CLIP_VARIANT),$(FLOW_VARIANT)))
+SYNTH_STAT = $(WORK_HOME)/reports/asap7/moorhen_det/$(SYNTH_STAT_VARIANT)/synth_stat.txt
 
 check-floorplan:
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/check_floorplan.py \
@@ -181,11 +210,12 @@ early: synth
 	signoff run signoff/moorhen_det.toml --early $(RESULTS)/3_place.odb --out $(SIGNOFF_OUT)_early_place
 
 # Landing check: the README names `make ci` as the test command. The flow,
-# the bench and the short tests run side by side and share CI_CORES. The
-# flow is the longest part and mostly runs one thread at a time.
-CI_CORES ?= 8
+# the benches of both blocks and the short tests run side by side, four
+# cores each. The flow is the longest part and mostly runs one thread at a
+# time.
+CI_CORES ?= 12
 CI_FLOW_CORES ?= 4
-CI_BENCH_CORES = $(shell expr $(CI_CORES) - $(CI_FLOW_CORES))
+CI_BENCH_CORES = 4
 
 # Runs make targets side by side, each into its own log, then prints the logs
 # in order and fails when any target failed. $(1) log folder, $(2) targets,
@@ -206,10 +236,10 @@ side_by_side = rm -rf $(1) && mkdir -p $(1) && pids= && \
 	done; \
 	printf "%b" "$$summary"; exit $$failed
 
-.PHONY: ci ci-tests test-model test-unit test-smoke test-stamps test-formal signoff-bench early-ci signoff-early-ci
+.PHONY: ci ci-tests signoff-bench-llr-clip test-model test-unit test-smoke test-stamps test-formal signoff-bench early-ci signoff-early-ci
 
 ci:
-	@$(call side_by_side,$(CURDIR)/build/ci/parts,early-ci signoff-bench ci-tests)
+	@$(call side_by_side,$(CURDIR)/build/ci/parts,early-ci signoff-bench signoff-bench-llr-clip ci-tests)
 
 ci-tests: test-model test-unit test-smoke test-stamps test-formal
 
@@ -232,6 +262,12 @@ test-formal:
 signoff-bench:
 	signoff run signoff/moorhen_det.toml --only lock,design,bench,coverage,mutants \
 		-j $(CI_BENCH_CORES) --out build/signoff_ci_bench
+
+# The LLR clip block's sources exist only once make has applied its patches.
+signoff-bench-llr-clip:
+	$(MAKE) --no-print-directory llr-clip-sources
+	signoff run signoff/moorhen_det_llr_clip.toml --only lock,design,bench,coverage,mutants \
+		-j $(CI_BENCH_CORES) --out build/signoff_ci_bench_llr_clip
 
 # The flow through global placement, then its checks next to the constraints
 # and taps of the placed database in every mode and corner
