@@ -14,7 +14,9 @@ JSON, format "eco-cone-diff 1". Net names in pin maps are either new nets
 
 status
     "complete", or "undecided" when some proof was left open. The patch then
-    treats those registers as changed, and the script exits with status 1.
+    treats those registers as changed, and the script exits with status 1
+    and writes it beside --out as NAME.undecided.json, so that nothing takes
+    it for a finished patch.
 base, patched
     The two netlists.
 summary
@@ -1124,9 +1126,8 @@ def run(arguments):
             raise DiffError(f"hold mux cell {cell} is in no Liberty file")
         if any(fnmatch.fnmatchcase(cell, pattern) for pattern in arguments.dont_use):
             raise DiffError(f"hold mux cell {cell} is a dont-use cell")
-    nor_inputs = library[arguments.hold_cells[0]]
-    ao_inputs = library[arguments.hold_cells[1]]
-    if nor_inputs.inputs() != ["A", "B"] or ao_inputs.inputs() != ["A1", "A2", "B"]:
+    nor_cell, ao_cell = (library[cell] for cell in arguments.hold_cells)
+    if nor_cell.inputs() != ["A", "B"] or ao_cell.inputs() != ["A1", "A2", "B"]:
         raise DiffError("hold mux cells must be NOR2 (A, B) and AO21 (A1, A2, B)")
 
     base = Netlist(arguments.base, library)
@@ -1304,7 +1305,12 @@ def run(arguments):
         "removed_registers": [base_registers[name] for name in removed_names],
     }
     check_patch(graph, patch, builder.leaf_nodes, library, checks, arguments)
-    with open(arguments.out, "w") as handle:
+    out = arguments.out
+    if status != "complete":
+        out = re.sub(r"(\.json)?$", ".undecided.json", out, count=1)
+    if os.path.exists(arguments.out):
+        os.remove(arguments.out)
+    with open(out, "w") as handle:
         json.dump(patch, handle, indent=1)
         handle.write("\n")
 

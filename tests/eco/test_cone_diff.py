@@ -18,11 +18,16 @@ import eco_cone_diff  # noqa: E402
 
 def cone_diff(tmp_path, base, patched, *options):
     out = tmp_path / "patch.json"
+    undecided = tmp_path / "patch.undecided.json"
     result = subprocess.run(
         [sys.executable, SCRIPT, "--base", str(base), "--patched", str(patched),
          "--liberty", LIBERTY, "--out", str(out), *options],
         capture_output=True, text=True, timeout=50, env=dict(os.environ, TMPDIR="/tmp"))
-    patch = json.loads(out.read_text()) if out.exists() else None
+    written = [path for path in (out, undecided) if path.exists()]
+    assert len(written) <= 1
+    patch = json.loads(written[0].read_text()) if written else None
+    if patch is not None:
+        assert (patch["status"] == "complete") == (written[0] == out)
     return result, patch
 
 
