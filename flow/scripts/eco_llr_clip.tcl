@@ -350,7 +350,7 @@ proc write_llr_clip_report {path source patch changes rerouted router_changed fi
   puts $stream [format "%-34s %8d" "nets rerouted" [dict size $rerouted]]
   puts $stream [format "%-34s %8d" "held nets freed" [llength $released]]
   puts $stream [format "%-34s %8d" "other nets changed by the router" [llength $router_changed]]
-  puts $stream [format "%-34s %8d" "fill cells removed" [lindex $fill 0]]
+  puts $stream [format "%-34s %8d" "fill cells removed" [llength [lindex $fill 0]]]
   puts $stream [format "%-34s %8d" "fill cells placed" [lindex $fill 1]]
   puts $stream ""
   puts $stream [format "%-34s %10s %10s" "Route round" violations "nets freed"]
@@ -379,6 +379,11 @@ proc write_llr_clip_report {path source patch changes rerouted router_changed fi
     foreach record [dict get $changes $kind] {
       puts $stream "  [join $record { }]"
     }
+  }
+  puts $stream ""
+  puts $stream "Fill cells removed under new cells (name, master)"
+  foreach record [lindex $fill 0] {
+    puts $stream "  [join $record { }]"
   }
   foreach {list heading} [list [lsort [dict keys $rerouted]] "Nets rerouted" [lsort $released] "Held nets freed" \
       [lsort $router_changed] "Other nets changed by the router"] {
@@ -427,10 +432,12 @@ if {$round == 1} {
   set slack_before [slack_summary before]
   set before [design_snapshot]
 
-  set fill_removed 0
+  # Start fill comes back after the route wherever no new cell sits, under
+  # its own name, so the frozen placement sees only the overlapped fill go.
+  set start_fill {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isFiller]} {
-      incr fill_removed
+      lappend start_fill [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     }
   }
   remove_fillers
@@ -674,20 +681,28 @@ if {$round == 1} {
       if {[net_loads [$block findNet $leaf]] >= 24} {
         continue
       }
-      set nearest [tcl::mathfunc::min {*}[lmap sink $sinks {distance $centre [inst_centre $sink]}]]
-      if {$best eq "" || $nearest < [lindex $best 0]} {
-        set best [list $nearest $leaf]
+      foreach sink $sinks {
+        set gap [distance $centre [inst_centre $sink]]
+        if {$best eq "" || $gap < [lindex $best 0]} {
+          set best [list $gap $leaf $sink]
+        }
       }
     }
     if {$best eq ""} {
       utl::error FLW 879 "$name: no leaf of $clock has room for another clock pin"
     }
-    lassign $best gap leaf
+    lassign $best gap leaf sink
+
+    # A new flop goes next to the leaf's nearest sink, so that its data wire
+    # rather than the clock wire takes the distance.
+    if {$change eq "new"} {
+      place_at $inst {*}[inst_centre $sink]
+    }
     set net [$block findNet $leaf]
     set sinks_before [net_loads $net]
     [$inst findITerm CLK] connect $net
     dict set branches $clock $leaf [list {*}[dict get $branches $clock $leaf] $inst]
-    utl::info FLW 880 [format "%s: clock leaf %s of %s, %d sinks before, nearest %.1f um away" \
+    utl::info FLW 880 [format "%s: clock leaf %s of %s, %d sinks before, nearest sink %.1f um from its logic" \
       $name $leaf $clock $sinks_before [expr {$gap / 1000.0}]]
     lappend register_records [list $name $change [[$inst getMaster] getName] $leaf $sinks_before]
   }
@@ -872,7 +887,7 @@ if {$failed} {
 lappend rounds [list $round $markers [llength $freed]]
 
 # Next round
-set saved {round rounds released_nets rerouted_names fill_removed slack_before before swept ties register_records}
+set saved {round rounds released_nets rerouted_names start_fill slack_before before swept ties register_records}
 if {[llength $freed] > 0} {
   foreach net [free_held $freed] {
     dict set rerouted [$net getName] $net
@@ -903,15 +918,55 @@ if {![design_is_routed]} {
 }
 
 # Fill
-filler_placement $::env(FILL_CELLS)
+# Start fill cells return where they do not overlap a new cell, and only
+# the gaps left get new fill.
+set new_rows [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $before cells [$inst getName]] && ![[$inst getMaster] isFiller]} {
+    set box [$inst getBBox]
+    dict lappend new_rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+  }
+}
+set fill_restored 0
+set fill_overlapped {}
+foreach record $start_fill {
+  lassign $record name master_name x y orient
+  set master [$db findMaster $master_name]
+  set x_max [expr {$x + [$master getWidth]}]
+  set y_max [expr {$y + [$master getHeight]}]
+  set clear 1
+  dict for {row boxes} $new_rows {
+    foreach box $boxes {
+      lassign $box left right top
+      if {$row < $y_max && $top > $y && $left < $x_max && $right > $x} {
+        set clear 0
+        break
+      }
+    }
+    if {!$clear} {
+      break
+    }
+  }
+  if {!$clear} {
+    lappend fill_overlapped [list $name $master_name]
+    continue
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr fill_restored
+}
+filler_placement -prefix LLR_CLIP_FILL_ $::env(FILL_CELLS)
 global_connect
 check_placement
 set fill_placed 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isFiller]} {
+  if {[[$inst getMaster] isFiller] && [string match LLR_CLIP_FILL_* [$inst getName]]} {
     incr fill_placed
   }
 }
+utl::info FLW 895 "Fill: $fill_restored start fill cells restored, [llength $fill_overlapped] overlapped by new cells, $fill_placed new"
 set moved [moved_start_cells $block $before]
 if {[llength $moved]} {
   utl::error FLW 892 "[llength $moved] start cells moved: [lrange $moved 0 9]"
@@ -937,7 +992,7 @@ foreach record $register_records {
 set changes [cell_changes $before]
 write_llr_clip_report $::env(REPORTS_DIR)/eco_llr_clip_changes.rpt $::env(MOORHEN_LLR_CLIP_START) \
   $::env(MOORHEN_LLR_CLIP_PATCH) $changes $rerouted [wire_changes $before $rerouted] \
-  [list $fill_removed $fill_placed] $rounds $released_nets $swept $register_records $ties \
+  [list $fill_overlapped $fill_placed] $rounds $released_nets $swept $register_records $ties \
   $slack_before $slack_after $clock_pins
 
 # The final stage of the flow takes its SDC from 5_route.sdc.
