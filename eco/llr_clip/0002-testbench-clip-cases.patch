@@ -1,7 +1,7 @@
 Testbench cases of LLR_CLIP: the register in the axi run, levels 1 and 31 in the highsnr run, and a clipped pass with timed writes in the random run
 
 diff --git a/tb/moorhen_det_tb_base.svh b/tb/moorhen_det_tb_base.svh
-index 07da346..0f92ca0 100644
+index 07da346..e970e32 100644
 --- a/tb/moorhen_det_tb_base.svh
 +++ b/tb/moorhen_det_tb_base.svh
 @@ -21,6 +21,7 @@ localparam logic [11:0] ADDR_CTRL         = 12'h008;
@@ -53,7 +53,7 @@ index 07da346..0f92ca0 100644
      if (entry.known) begin
        word = expect_store[record_expect_base[sector_value_record[id]] + k];
        entry.le0 = word[5:0];
-@@ -344,9 +351,66 @@ function automatic void cut_outputs(longint lo, longint hi);
+@@ -344,9 +351,71 @@ function automatic void cut_outputs(longint lo, longint hi);
    foreach (gone[i]) llr_expected.delete(gone[i]);
  endfunction
  
@@ -74,6 +74,7 @@ index 07da346..0f92ca0 100644
 +int          mid_window_changes;
 +int          boundary_before;
 +int          boundary_after;
++int          boundary_offsets [8];
 +
 +function automatic logic [5:0] clip_llr(logic [5:0] value, logic [4:0] level);
 +  int limit;
@@ -89,6 +90,8 @@ index 07da346..0f92ca0 100644
 +function automatic void clip_level_change(logic [4:0] level);
 +  if (cycle > window_first_edge && cycle < window_last_edge && level != window_level) mid_window_changes++;
 +  if (cycle == window_first_edge + 1 && level != window_level) boundary_after++;
++  if (cycle > window_first_edge && cycle <= window_first_edge + 3 && level != clip_level)
++    boundary_offsets[cycle - window_first_edge + 4]++;
 +  clip_level_replaced = clip_level;
 +  clip_level = level;
 +  clip_change_edge = cycle;
@@ -105,6 +108,8 @@ index 07da346..0f92ca0 100644
 +  if (clip_change_edge == cycle && clip_level != window_level) boundary_after++;
 +  if (cycle - clip_change_edge <= 2 && clip_change_edge < cycle && window_level != clip_level_replaced)
 +    boundary_before++;
++  if (cycle - clip_change_edge <= 4 && clip_change_edge <= cycle && clip_level != clip_level_replaced)
++    boundary_offsets[clip_change_edge - cycle + 4]++;
 +  if (!entry.known || sector_mode[id] == MODE_NONE) return;
 +  level = record_level[sector_value_record[id]];
 +  if (level != 0 && level != int'(window_level))
@@ -120,7 +125,7 @@ index 07da346..0f92ca0 100644
  
    if (!llr_checks_on) return;
    if (!llr_valid && (llr_le0 != 0 || llr_le1 != 0))
-@@ -360,6 +424,7 @@ function automatic void check_llr();
+@@ -360,6 +429,7 @@ function automatic void check_llr();
    entry = llr_expected[cycle];
    llr_expected.delete(cycle);
    id = int'(entry.sector);
@@ -128,7 +133,7 @@ index 07da346..0f92ca0 100644
    if (sector_decided[id] == UNDECIDED) begin
      sector_decided[id] = llr_valid ? DECODED : SKIPPED;
      note($sformatf("sector %0d %s", id, llr_valid ? "is decoded" : "gives no output"));
-@@ -382,9 +447,12 @@ function automatic void check_llr();
+@@ -382,9 +452,12 @@ function automatic void check_llr();
    if (sector_pairs[id] == 0) sector_first_llr[id] = cycle;
    sector_last_llr[id] = cycle;
    sector_pairs[id]++;
@@ -144,7 +149,7 @@ index 07da346..0f92ca0 100644
  endfunction
  
  // Lanes
-@@ -631,6 +699,8 @@ function automatic void monitor_axi();
+@@ -631,6 +704,8 @@ function automatic void monitor_axi();
        fail("AXI handshake output high during s_axi_aresetn");
      writes_pending = 0;
      reads_pending = 0;
@@ -153,7 +158,7 @@ index 07da346..0f92ca0 100644
    end else begin
      aw_handshake = s_axi_awvalid && s_axi_wvalid && previous_awready && previous_wready;
      ar_handshake = s_axi_arvalid && previous_arready;
-@@ -642,6 +712,9 @@ function automatic void monitor_axi();
+@@ -642,6 +717,9 @@ function automatic void monitor_axi();
        aw_count++;
        aw_edge = cycle;
        writes_pending++;
@@ -163,7 +168,7 @@ index 07da346..0f92ca0 100644
        if (s_axi_awaddr[11:2] == ADDR_CTRL[11:2] && s_axi_wstrb[2] && s_axi_wdata[16])
          cut_outputs(cycle + 1, cycle + FLUSH_REACH);
      end
-@@ -685,7 +758,11 @@ function automatic void monitor_axi();
+@@ -685,7 +763,11 @@ function automatic void monitor_axi();
        fail("read response changed before rready");
      if (s_axi_bvalid && (!previous_bvalid || b_handshake)) begin
        if (writes_pending <= 0) fail("bvalid without an accepted write");
@@ -176,7 +181,7 @@ index 07da346..0f92ca0 100644
      end
      if (s_axi_rvalid && (!previous_rvalid || r_handshake)) begin
        if (reads_pending <= 0) fail("rvalid without an accepted read");
-@@ -714,6 +791,7 @@ always @(negedge clk) begin
+@@ -714,6 +796,7 @@ always @(negedge clk) begin
        finish_run();
      end
      check_lanes();
@@ -184,7 +189,7 @@ index 07da346..0f92ca0 100644
      if (aclk_tick) monitor_axi();
      check_llr();
      drive_lanes();
-@@ -875,8 +953,18 @@ initial begin : axi_master
+@@ -875,8 +958,18 @@ initial begin : axi_master
    end
  end
  
@@ -203,7 +208,7 @@ index 07da346..0f92ca0 100644
    request_kind = AXI_WRITE;
    request_address = address;
    request_data = data;
-@@ -884,6 +972,7 @@ task automatic axi_write(input logic [11:0] address, input logic [31:0] data, in
+@@ -884,6 +977,7 @@ task automatic axi_write(input logic [11:0] address, input logic [31:0] data, in
    request_delay = bready_delay;
    axi_requests++;
    wait (axi_served == axi_requests);
@@ -211,7 +216,7 @@ index 07da346..0f92ca0 100644
    if (reply_response != expected)
      fail($sformatf("write of %h to %h strobe %b: response %0d, expected %0d", data, address, strobe,
                     reply_response, expected));
-@@ -892,6 +981,7 @@ endtask
+@@ -892,6 +986,7 @@ endtask
  task automatic read_check(input logic [11:0] address, input logic [31:0] expected,
                            input logic [31:0] mask = 32'hFFFF_FFFF, input logic [1:0] expected_response = OKAY,
                            input string what = "");
@@ -219,7 +224,7 @@ index 07da346..0f92ca0 100644
    request_kind = AXI_READ_CHECK;
    request_address = address;
    request_expected = expected;
-@@ -900,15 +990,18 @@ task automatic read_check(input logic [11:0] address, input logic [31:0] expecte
+@@ -900,15 +995,18 @@ task automatic read_check(input logic [11:0] address, input logic [31:0] expecte
    request_label = what;
    axi_requests++;
    wait (axi_served == axi_requests);
@@ -238,7 +243,7 @@ index 07da346..0f92ca0 100644
  endtask
  
  // Hands over a transfer and returns at once, so that a reset can meet it
-@@ -928,6 +1021,7 @@ endtask
+@@ -928,6 +1026,7 @@ endtask
  
  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
                          input int rready_delay = 0, input bit immediate = 0);
@@ -246,7 +251,7 @@ index 07da346..0f92ca0 100644
    request_kind = AXI_READ;
    request_address = address;
    request_delay = rready_delay;
-@@ -936,6 +1030,7 @@ task automatic axi_read(input logic [11:0] address, output logic [31:0] data, ou
+@@ -936,6 +1035,7 @@ task automatic axi_read(input logic [11:0] address, output logic [31:0] data, ou
    wait (axi_served == axi_requests);
    data = reply_data;
    response = reply_response;
@@ -254,7 +259,7 @@ index 07da346..0f92ca0 100644
  endtask
  
  
-@@ -1298,6 +1393,21 @@ task automatic initialize();
+@@ -1298,6 +1398,22 @@ task automatic initialize();
    request_label = "";
    reply_data = '0;
    reply_response = '0;
@@ -273,11 +278,12 @@ index 07da346..0f92ca0 100644
 +  mid_window_changes = 0;
 +  boundary_before = 0;
 +  boundary_after = 0;
++  boundary_offsets = '{default: 0};
    utility_calls = 0;
    utility_served = 0;
    utility_operation = 0;
 diff --git a/tb/moorhen_det_tb_tests.svh b/tb/moorhen_det_tb_tests.svh
-index e6eca32..b68cc9e 100644
+index e6eca32..caf6ad1 100644
 --- a/tb/moorhen_det_tb_tests.svh
 +++ b/tb/moorhen_det_tb_tests.svh
 @@ -1141,7 +1141,7 @@ endtask
@@ -439,7 +445,7 @@ index e6eca32..b68cc9e 100644
  // Random vectors on random lanes, with random register reads
  task automatic random_read();
    logic [31:0] data;
-@@ -1418,6 +1538,95 @@ task automatic run_random();
+@@ -1418,6 +1538,99 @@ task automatic run_random();
    noisy_passes(lane, records, shortest_record(first, count));
    wait_drained();
    check_core_registers(1, "after the noisy sectors");
@@ -503,10 +509,9 @@ index e6eca32..b68cc9e 100644
 +  int     windows;
 +  int     length;
 +  int     window;
-+  bit     ahead;
 +  longint first_llr;
++  string  offsets;
 +
-+  ahead = 1;
 +  clip_hits = 0;
 +  clip_misses = 0;
 +  for (int r = first; r < first + count; r++) begin
@@ -519,10 +524,12 @@ index e6eca32..b68cc9e 100644
 +      if (length - w * WINDOW_STEPS >= 24 && $urandom_range(1, 0))
 +        plan_clip_write(first_llr + $urandom_range(16, 6), CLIP_CHANGE);
 +    end
++
++    // Boundary write, t(w) + 208 to t(w) + 214 in turn. Rounded up to an
++    // aclk edge it lands 4 edges before to 3 after the first LLR.
 +    window = $urandom_range(windows - 1, 0);
 +    first_llr = sector_t0[id] + window * WINDOW_STEPS + LLR_DELAY;
-+    plan_clip_write(ahead ? first_llr - 2 : first_llr, CLIP_CHANGE);
-+    ahead = !ahead;
++    plan_clip_write(first_llr - 4 + (r - first) % 7, CLIP_CHANGE);
 +    while (lane_queue[lane].size() > 40) @(tick);
 +  end
 +  wait (clip_plan_edge.size() == 0);
@@ -530,6 +537,9 @@ index e6eca32..b68cc9e 100644
 +  wait_drained();
 +  check_core_registers(1, "after the clipped random sectors");
 +  note($sformatf("LLR_CLIP writes: %0d at their planned edge, %0d later", clip_hits, clip_misses));
++  offsets = "";
++  foreach (boundary_offsets[i]) offsets = {offsets, $sformatf(" %0d", boundary_offsets[i])};
++  note($sformatf("level changes 4 edges before to 3 after a first LLR:%s", offsets));
 +  if (clipped_windows == 0 || mid_window_changes == 0 || boundary_before == 0 || boundary_after == 0)
 +    fail("random: the clip pass must clip windows, change the level in mid-window, and change it just before and at a first LLR");
  endtask
