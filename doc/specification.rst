@@ -374,7 +374,7 @@ The backward unit needs the cross taps and offsets, so a bank is held about
 270 cycles after its sector's last window starts. Sectors shorter than four
 windows back to back therefore refuse every third sector with ``ERR_BANKS``.
 
-The load takes about 2 x ``NCTX`` + 4 ``aclk`` cycles. An AXI access waits for
+The load takes 2 x ``NCTX`` + 4 ``aclk`` cycles. An AXI access waits for
 at most one load, and a load for at most one AXI access, so the load ends well
 before the check at 128 cycles.
 
@@ -384,9 +384,12 @@ An idle loader out of reset takes the request of a sector at the first
 ``aclk`` edge that is at least five ``clk`` edges after t(s), which is
 t(s) + 5 or t(s) + 6. A transfer presented to the idle slave at an earlier
 ``aclk`` edge is accepted at that edge, and one first presented at that edge
-or later waits until the load has ended. For example, when ``aclk`` rises with
-the odd ``clk`` edges, a sector with t(s) = 100 has its request taken at edge
-105, and one with t(s) = 101 at edge 107.
+or later waits until the load has ended. It is accepted at the
+(2 x ``NCTX`` + 5)th ``aclk`` edge after the one that took the request. For
+example, when ``aclk`` rises with the odd ``clk`` edges, a sector with t(s) =
+100 has its request taken at edge 105, and one with t(s) = 101 at edge 107.
+At ``NCTX`` = 4, a read presented to the slave at edge 105 or 107 while the
+request of the first sector is taken at edge 105 is accepted at edge 131.
 
 Control, errors and mode changes
 --------------------------------

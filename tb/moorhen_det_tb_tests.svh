@@ -154,6 +154,14 @@ task automatic run_gaps();
   noisy_passes(lane, records, shortest_record(first, case_count["short"]));
   wait_drained();
   check_core_registers(1, "after the noisy sectors");
+
+  // Sectors of 65 steps. The one-step last window hands its acquisition's
+  // start metrics to the first window as its boundary.
+  load_case("boundary", first);
+  load_sets(first, case_count["boundary"]);
+  for (int r = first; r < first + case_count["boundary"]; r++) send_record(lane, r, 1, id);
+  wait_drained();
+  check_core_registers(1, "after the one-step last windows");
 endtask
 
 // Lane selection
@@ -394,6 +402,45 @@ task automatic run_protocol();
     check_core_registers(1, "after a start with both banks assigned");
     clear_and_check("after a start with both banks assigned");
   end
+
+  enable_against_start(lane, short_record);
+endtask
+
+// CTRL.EN cleared around the first step of a sector. A sector whose first
+// step the framing sees after EN has fallen is not started, and one seen
+// before is decoded in full. The outcome must change once over the sweep.
+task automatic enable_against_start(int lane, int record);
+  int     length;
+  int     id;
+  int     transition;
+  longint write_tick;
+  bit     decoded [$];
+
+  length = record_length[record];
+  for (int delta = -4; delta <= 12; delta++) begin
+    wait_drained();
+    ctrl_write(1, lane, record_set[record]);
+    wait_aclk();
+    write_tick = cycle + 40;
+    push_quiet(lane, int'(write_tick + delta - next_edge(lane)));
+    begin_sector(lane, MODE_DECODE_OR_IGNORE, record, length, length, 1, id);
+    push_record_steps(lane, record, 0, length, id);
+    wait_until(write_tick);
+    ctrl_write(0, lane, record_set[record]);
+    wait_decided(id);
+    if (sector_decided[id] == DECODED) exp_sector_count++;
+    decoded.push_back(sector_decided[id] == DECODED);
+    wait_drained();
+    check_core_registers(1, $sformatf("after EN fell %0d edges from a first step", delta));
+  end
+
+  transition = -1;
+  foreach (decoded[i]) begin
+    if (!decoded[i] && transition < 0) transition = i;
+    if (decoded[i] && transition >= 0) fail($sformatf("sector %0d edges after EN fell was decoded", i - 4));
+  end
+  if (transition <= 0) fail("EN against a sector start: no first step that is decoded, or none that is ignored");
+  else note($sformatf("a first step sampled %0d edges after the EN write is issued is ignored", transition - 4));
 endtask
 
 // Core reset alone
@@ -551,6 +598,60 @@ task automatic write_meets_reset(logic [11:0] address, logic [31:0] data, logic 
   ctrl_settle_edge = cycle + 16;
 endtask
 
+// A sector of several windows whose bank is still invalid at its check, while
+// the sector ahead decodes on the other bank. With ahead, a short sector takes
+// a bank ahead of both and frees it for the dropped one, which then gets the
+// other bank than without.
+task automatic drop_beside(int lane, int short_record, int long_record, bit ahead);
+  int id;
+
+  if (record_length[long_record] <= 2 * WINDOW_STEPS) begin
+    fail("no sector of three windows or more to drop");
+    return;
+  end
+  if (ahead) begin
+    prepare_set(lane, record_set[short_record]);
+    push_legal_gap(lane, 1);
+    push_record(lane, short_record, MODE_EXPECT, id);
+    exp_sector_count++;
+  end
+  prepare_set(lane, record_set[long_record]);
+  push_legal_gap(lane, 1);
+  push_record(lane, long_record, MODE_EXPECT, id);
+  exp_sector_count++;
+  push_legal_gap(lane, 1);
+  push_record(lane, long_record, MODE_NONE, id);
+  exp_sector_count++;
+  wait_until(sector_t0[id] + 6);
+  axi_reset_pulse(100);
+  exp_drop_count++;
+  exp_sticky |= DROPPED;
+  ctrl_write(1, lane, record_set[long_record]);
+  wait_drained();
+  check_core_registers(1, $sformatf("after a drop beside a decoding sector%s", ahead ? ", other bank" : ""));
+  clear_and_check("after a drop beside a decoding sector");
+endtask
+
+// DROP_COUNT past 1024, each drop an AXI reset over a sector's check
+task automatic many_drops(int lane, int record, int total);
+  int id;
+
+  while (exp_drop_count < total) begin
+    ctrl_write(1, lane, record_set[record]);
+    push_legal_gap(lane, 1);
+    push_record(lane, record, MODE_NONE, id);
+    exp_sector_count++;
+    wait_until(sector_t0[id] + 6);
+    axi_reset_pulse(64);
+    exp_drop_count++;
+  end
+  exp_sticky |= DROPPED;
+  ctrl_write(1, lane, record_set[record]);
+  wait_drained();
+  check_core_registers(1, $sformatf("after %0d dropped sectors", total));
+  clear_and_check("after many dropped sectors");
+endtask
+
 // AXI reset alone
 task automatic run_rst_axi();
   int          lane;
@@ -678,6 +779,11 @@ task automatic run_rst_axi();
   wait_drained();
   check_core_registers(1, "after a sector dropped during s_axi_aresetn");
   clear_and_check("after a sector dropped during s_axi_aresetn");
+
+  // Dropped while another sector decodes, once on each bank
+  drop_beside(lane, short_record, long_record, 0);
+  drop_beside(lane, short_record, long_record, 1);
+  many_drops(lane, short_record, 1030);
 
   // While a noisy sector decodes, the reset of the loader must not reach its bank
   noisy = noisiest_record(0, record_set.size(), 2 * WINDOW_STEPS);
@@ -1265,7 +1371,8 @@ task automatic run_axi();
   wait_drained();
 
   // Edge at which the loader takes the request, at both phases of t(s).
-  // The read reaches the slave from two aclk edges ahead of it to one after.
+  // The read reaches the slave from two aclk edges ahead of it to one after,
+  // and one that waits is accepted 2 x NCTX + 5 aclk edges after that edge.
   for (int phase = 0; phase < 2; phase++)
     for (int ahead = 2; ahead >= -1; ahead--) begin
       push_legal_gap(lane, 40, phase);
@@ -1278,9 +1385,9 @@ task automatic run_axi();
       if (ahead > 0 && accept_latency != accept_latency_idle)
         fail($sformatf("read presented %0d aclk edges before the request is taken (t(s) %0d, edge %0d) waited %0d aclk edges",
                        ahead, sector_t0[id], take, accept_latency));
-      if (ahead <= 0 && (accept_latency == accept_latency_idle || accept_latency > 2 * nctx + 8))
-        fail($sformatf("read presented %0d aclk edges after the request is taken (t(s) %0d, edge %0d) accepted after %0d aclk edges",
-                       -ahead, sector_t0[id], take, accept_latency));
+      if (ahead <= 0 && last_read_edge != take + 2 * (2 * nctx + 5))
+        fail($sformatf("read presented %0d aclk edges after the request is taken (t(s) %0d, edge %0d) accepted at edge %0d, not %0d",
+                       -ahead, sector_t0[id], take, last_read_edge, take + 2 * (2 * nctx + 5)));
       wait_drained();
     end
 

@@ -8,6 +8,7 @@ from pathlib import Path
 import numpy as np
 
 from . import channel as ch
+from . import detector as det
 from .detector import decode_sector, output_order
 
 MAGIC = 0x4D444554
@@ -134,6 +135,49 @@ def case_gaps(rng, nctx):
             for i, x in enumerate(tails)]
 
 
+def first_window_outputs(steps, gamma_list, alpha, boundary):
+    """Extrinsic LLRs of a sector's first window, backward from a boundary."""
+    metrics = boundary
+    outputs = []
+    for k in range(det.WINDOW - 1, -1, -1):
+        llr = det.llr_values(alpha[k], gamma_list[k], metrics)
+        outputs.append(det.extrinsic(llr, steps[k][2], steps[k][3]))
+        metrics = det.acs_step(metrics, gamma_list[k], True)
+    return outputs
+
+
+def case_boundary(rng, nctx, per_state=2):
+    """Sectors of 65 steps. The one-step last window makes the first window's
+    boundary the smallest branch metric leaving each state. For each state,
+    per_state sectors have that state's two smallest branch metrics at most 8
+    apart, and an LLR of the first window that changes when the boundary takes
+    the larger one, so a wrong pick shows at the output."""
+    sets = trained_sets(nctx)
+    chosen = {state: [] for state in range(det.STATES)}
+    while any(len(found) < per_state for found in chosen.values()):
+        set_index = int(rng.integers(0, 12))
+        sector = make_sector(rng, nctx, set_index, det.WINDOW + 1, pick_quality(rng),
+                             snr_db=float(rng.uniform(-6.0, 0.0)))
+        _, gamma_list = det.sector_branch_metrics(sector.steps, sets[set_index].words, nctx)
+        alpha = [[0] * det.STATES]
+        for k in range(det.WINDOW):
+            alpha.append(det.acs_step(alpha[-1], gamma_list[k], False))
+        start = det.acs_step([0] * det.STATES, gamma_list[det.WINDOW], True)
+        outputs = None
+        for state, found in chosen.items():
+            smallest = sorted(gamma_list[det.WINDOW][g] for g in det.BRANCHES_OUT_OF[state])
+            if len(found) >= per_state or not 0 < smallest[1] - smallest[0] <= 8:
+                continue
+            if outputs is None:
+                outputs = first_window_outputs(sector.steps, gamma_list, alpha, start)
+            raised = list(start)
+            raised[state] = smallest[1]
+            if first_window_outputs(sector.steps, gamma_list, alpha, raised) != outputs:
+                found.append(sector)
+                break
+    return [sector for found in chosen.values() for sector in found]
+
+
 def case_protocol(rng, nctx):
     sectors = []
     for i, length in enumerate((30, 74, 100, 129)):
@@ -156,6 +200,7 @@ CASES = {
     "gaps": (case_gaps, 15),
     "protocol": (case_protocol, 16),
     "lanes": (case_lanes, 17),
+    "boundary": (case_boundary, 19),
 }
 
 
