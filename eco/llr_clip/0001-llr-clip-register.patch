@@ -94,7 +94,7 @@ index abc16aa..243e111 100644
    // Prior pipeline
    logic signed [LA_W-1:0] la_1 [TRACKS];
    logic signed [LA_W-1:0] la_2 [TRACKS];
-@@ -125,24 +144,69 @@ module det_llr
+@@ -125,24 +144,71 @@ module det_llr
      min_4[1][1] <= smaller(quadrant_min_3[2], quadrant_min_3[3]);
    end
  
@@ -150,8 +150,10 @@ index abc16aa..243e111 100644
 +    // The compares take L = M1 - M0 against la + bound + 1 and la - bound,
 +    // which come from registers, so they run beside the subtraction rather
 +    // than after its carry. L - la > bound and L - la < -bound are their signs.
-+    assign upper = (LA_W+1)'(la_4[t]) + (LA_W+1)'(positive_bound) + (LA_W+1)'(1);
-+    assign lower = (LA_W+1)'(la_4[t]) - (LA_W+1)'(positive_bound);
++    // The bound is widened from its own 5 bits: Verilator 5.046 sign-extends
++    // a 6-bit positive_bound from bit 4 where it inlines these compares.
++    assign upper = (LA_W+1)'(la_4[t]) + signed'((LA_W+1)'(bound)) + (LA_W+1)'(1);
++    assign lower = (LA_W+1)'(la_4[t]) - signed'((LA_W+1)'(bound));
 +    assign above_margin = LLR_W'(min_4[t][1]) - LLR_W'(min_4[t][0]) - LLR_W'(upper);
 +    assign below_margin = LLR_W'(min_4[t][1]) - LLR_W'(min_4[t][0]) - LLR_W'(lower);
 +    assign above = clip_on && !above_margin[LLR_W-1];
