@@ -146,36 +146,96 @@ def first_window_outputs(steps, gamma_list, alpha, boundary):
     return outputs
 
 
-def case_boundary(rng, nctx, per_state=2):
-    """Sectors of 65 steps. The one-step last window makes the first window's
-    boundary the smallest branch metric leaving each state. For each state,
-    per_state sectors have that state's two smallest branch metrics at most 8
-    apart, and an LLR of the first window that changes when the boundary takes
-    the larger one, so a wrong pick shows at the output."""
+def case_boundary(rng, nctx, per_state=2, tries=150000):
+    """Noisy sectors with one-step and two-step last windows.
+
+    A one-step last window makes the first window's boundary the smallest
+    branch metric leaving each state. For each state, per_state sectors of 65
+    steps have that state's two smallest branch metrics at most 8 apart, and
+    an LLR of the first window that changes when the boundary takes the
+    larger one.
+
+    A two-step last window makes the boundary one ACS step from those start
+    metrics. For each state and each ordered pair (g, h) of its branches, a
+    sector of 66 steps has the sum of g one above the even sum of h, those
+    two the smallest of the state, and an LLR of the first window that
+    changes when the boundary takes the larger sum. The search stops after
+    tries sectors of 66 steps and keeps the pairs it found.
+    """
     sets = trained_sets(nctx)
+    window = det.WINDOW
+
+    def last_metrics(sector, set_index):
+        """Branch metrics of the last window alone, from the two steps before it."""
+        _, gamma_list = det.sector_branch_metrics(sector.steps[window - 2:], sets[set_index].words, nctx)
+        return gamma_list[2:]
+
+    def all_metrics(sector, set_index):
+        return det.sector_branch_metrics(sector.steps, sets[set_index].words, nctx)[1]
+
+    def forward(gamma_list):
+        alpha = [[0] * det.STATES]
+        for k in range(window):
+            alpha.append(det.acs_step(alpha[-1], gamma_list[k], False))
+        return alpha
+
+    def noisy_sector(n_steps):
+        set_index = int(rng.integers(0, 12))
+        sector = make_sector(rng, nctx, set_index, n_steps, pick_quality(rng),
+                             snr_db=float(rng.uniform(-6.0, 0.0)))
+        return sector, set_index
+
+    # One-step last windows
     chosen = {state: [] for state in range(det.STATES)}
     while any(len(found) < per_state for found in chosen.values()):
-        set_index = int(rng.integers(0, 12))
-        sector = make_sector(rng, nctx, set_index, det.WINDOW + 1, pick_quality(rng),
-                             snr_db=float(rng.uniform(-6.0, 0.0)))
-        _, gamma_list = det.sector_branch_metrics(sector.steps, sets[set_index].words, nctx)
-        alpha = [[0] * det.STATES]
-        for k in range(det.WINDOW):
-            alpha.append(det.acs_step(alpha[-1], gamma_list[k], False))
-        start = det.acs_step([0] * det.STATES, gamma_list[det.WINDOW], True)
+        sector, set_index = noisy_sector(window + 1)
+        last = last_metrics(sector, set_index)
+        start = det.acs_step([0] * det.STATES, last[0], True)
         outputs = None
         for state, found in chosen.items():
-            smallest = sorted(gamma_list[det.WINDOW][g] for g in det.BRANCHES_OUT_OF[state])
+            smallest = sorted(last[0][g] for g in det.BRANCHES_OUT_OF[state])
             if len(found) >= per_state or not 0 < smallest[1] - smallest[0] <= 8:
                 continue
             if outputs is None:
+                gamma_list = all_metrics(sector, set_index)
+                alpha = forward(gamma_list)
                 outputs = first_window_outputs(sector.steps, gamma_list, alpha, start)
             raised = list(start)
             raised[state] = smallest[1]
             if first_window_outputs(sector.steps, gamma_list, alpha, raised) != outputs:
                 found.append(sector)
                 break
-    return [sector for found in chosen.values() for sector in found]
+    sectors = [sector for found in chosen.values() for sector in found]
+
+    # Two-step last windows. A sector is kept for every pair that it shows.
+    missing = {(state, g, h) for state in range(det.STATES)
+               for g in det.BRANCHES_OUT_OF[state] for h in det.BRANCHES_OUT_OF[state] if g != h}
+    for _ in range(tries):
+        if not missing:
+            break
+        sector, set_index = noisy_sector(window + 2)
+        last = last_metrics(sector, set_index)
+        start = det.acs_step([0] * det.STATES, last[1], True)
+        gamma = last[0]
+        boundary = det.acs_step(start, gamma, True)
+        outputs = None
+        shown = set()
+        for state, g, h in missing:
+            sums = {branch: start[det.TO_STATE[branch]] + gamma[branch] for branch in det.BRANCHES_OUT_OF[state]}
+            if sums[g] != sums[h] + 1 or sums[h] % 2 or sorted(sums.values())[1] != sums[g]:
+                continue
+            if outputs is None:
+                gamma_list = all_metrics(sector, set_index)
+                alpha = forward(gamma_list)
+                outputs = first_window_outputs(sector.steps, gamma_list, alpha, boundary)
+            raised = list(boundary)
+            raised[state] = sums[g] % det.METRIC_MOD
+            if first_window_outputs(sector.steps, gamma_list, alpha, raised) != outputs:
+                shown.add((state, g, h))
+        if shown:
+            missing -= shown
+            sectors.append(sector)
+    return sectors
 
 
 def case_protocol(rng, nctx):
