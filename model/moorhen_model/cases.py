@@ -179,6 +179,17 @@ def case_boundary(rng, nctx, per_state=2, tries=150000):
             alpha.append(det.acs_step(alpha[-1], gamma_list[k], False))
         return alpha
 
+    def output_changes(sector, set_index, boundary, state, value, cache):
+        """Whether the first window changes when boundary[state] is value."""
+        if not cache:
+            gamma_list = all_metrics(sector, set_index)
+            alpha = forward(gamma_list)
+            cache.extend((gamma_list, alpha, first_window_outputs(sector.steps, gamma_list, alpha, boundary)))
+        gamma_list, alpha, outputs = cache
+        raised = list(boundary)
+        raised[state] = value
+        return first_window_outputs(sector.steps, gamma_list, alpha, raised) != outputs
+
     def noisy_sector(n_steps):
         set_index = int(rng.integers(0, 12))
         sector = make_sector(rng, nctx, set_index, n_steps, pick_quality(rng),
@@ -191,18 +202,12 @@ def case_boundary(rng, nctx, per_state=2, tries=150000):
         sector, set_index = noisy_sector(window + 1)
         last = last_metrics(sector, set_index)
         start = det.acs_step([0] * det.STATES, last[0], True)
-        outputs = None
+        cache = []
         for state, found in chosen.items():
             smallest = sorted(last[0][g] for g in det.BRANCHES_OUT_OF[state])
             if len(found) >= per_state or not 0 < smallest[1] - smallest[0] <= 8:
                 continue
-            if outputs is None:
-                gamma_list = all_metrics(sector, set_index)
-                alpha = forward(gamma_list)
-                outputs = first_window_outputs(sector.steps, gamma_list, alpha, start)
-            raised = list(start)
-            raised[state] = smallest[1]
-            if first_window_outputs(sector.steps, gamma_list, alpha, raised) != outputs:
+            if output_changes(sector, set_index, start, state, smallest[1], cache):
                 found.append(sector)
                 break
     sectors = [sector for found in chosen.values() for sector in found]
@@ -218,19 +223,13 @@ def case_boundary(rng, nctx, per_state=2, tries=150000):
         start = det.acs_step([0] * det.STATES, last[1], True)
         gamma = last[0]
         boundary = det.acs_step(start, gamma, True)
-        outputs = None
+        cache = []
         shown = set()
         for state, g, h in missing:
             sums = {branch: start[det.TO_STATE[branch]] + gamma[branch] for branch in det.BRANCHES_OUT_OF[state]}
             if sums[g] != sums[h] + 1 or sums[h] % 2 or sorted(sums.values())[1] != sums[g]:
                 continue
-            if outputs is None:
-                gamma_list = all_metrics(sector, set_index)
-                alpha = forward(gamma_list)
-                outputs = first_window_outputs(sector.steps, gamma_list, alpha, boundary)
-            raised = list(boundary)
-            raised[state] = sums[g] % det.METRIC_MOD
-            if first_window_outputs(sector.steps, gamma_list, alpha, raised) != outputs:
+            if output_changes(sector, set_index, boundary, state, sums[g] % det.METRIC_MOD, cache):
                 shown.add((state, g, h))
         if shown:
             missing -= shown
