@@ -134,6 +134,16 @@ module coef_reader (
     return found;
   endfunction
 
+  // A first window at the acquisition's init age
+  logic first_at_init;
+
+  always_comb begin
+    first_at_init = 1'b0;
+    for (int i = 0; i < 5; i++)
+      if (queue_valid[i] && queue_first[i] && queue_age[i] == 9'd75)
+        first_at_init = 1'b1;
+  end
+
   // Unit clock edges. The gate enables decode registers only, so a gated edge
   // follows exactly the cycles with the enable high.
   logic acq_edge;
@@ -143,6 +153,22 @@ module coef_reader (
   assign acq_edge = u_det.en_acq && !u_det.unit_rst;
   assign fwd_edge = u_det.en_fwd && !u_det.unit_rst;
   assign bwd_edge = u_det.en_bwd && !u_det.unit_rst;
+
+  // No acquisition or forward edge since the last unit reset
+  logic acq_fresh = 1'b0;
+  logic fwd_fresh = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (u_det.unit_rst) begin
+      acq_fresh <= 1'b1;
+      fwd_fresh <= 1'b1;
+    end else begin
+      if (acq_edge)
+        acq_fresh <= 1'b0;
+      if (fwd_edge)
+        fwd_fresh <= 1'b0;
+    end
+  end
 
   // Properties. A valid step samples the words of the unit's bank as it
   // leaves the first BMU stage (taps), the second BMU stage (mean) and the
@@ -158,6 +184,21 @@ module coef_reader (
       assert (!(fwd_edge && u_det.u_fwd_bmu.valid_2) || bank_valid[u_det.fwd_bmu_bank]);
       assert (!(fwd_edge && u_det.u_fwd_join.valid_1) || bank_valid[u_det.fwd_join_bank]);
       assert (!(bwd_edge && u_det.u_bwd_join.valid_1) || bank_valid[u_det.bwd_bank]);
+
+      // No drop comes with the next window of a live sector, and no
+      // acquisition lies between its init and its boundary copy while a
+      // first window is at the init age
+      assert (!(u_det.u_seq.drop_check && u_det.u_seq.next_window && !u_det.u_seq.sector_dropped));
+      assert (!(first_at_init && window_in(10'd76, 10'd138, 1'b1, 1'b0, 1'b0)));
+
+      // The acquisition is idle while its gate is closed, and its first edge
+      // after a unit reset is at age 65 of the oldest non-first window. Until
+      // its first edge after a unit reset, the forward unit sees no window
+      // past age 129 and no alpha read.
+      assert (u_det.en_acq || (acq_stage == '0 && !u_det.acq_rd && !u_det.acq_init && !u_det.boundary_load));
+      assert (!acq_fresh || !window_in(10'd66, 10'd275, 1'b1, 1'b0, 1'b0));
+      assert (!(acq_fresh && acq_edge) || window_in(10'd65, 10'd65, 1'b1, 1'b0, 1'b0));
+      assert (!fwd_fresh || (!u_det.alpha_rd && !window_in(10'd130, 10'd275, 1'b0, 1'b0, 1'b0)));
     end
   end
 
