@@ -164,10 +164,47 @@ twelve runs of the new bench, as they should.
 Checks and figures
 ------------------
 
-The mutant check at seed 3, run on the bench of the first of these changes
-(before the 66-step vectors), left only the ACS compare above and the
-``hit_acq_init`` mutant, now proved. Seeds 1 and 2 were not
-rerun on the final bench. The whole bench passes (``signoff run ... --only
+The three seeds were run again on the final bench (commit 432d109, ``signoff
+run signoff/moorhen_det.toml --only mutants --seed N -j 2`` in a clean clone).
+The tool knows nothing of the proofs, so it still lists the five proved
+mutants beside the three that survive:
+
+==== ============================ ============================ ==============================
+Seed All, before and after        Control, before and after    Survivors after
+==== ============================ ============================ ==============================
+1    27 to 28 of 30 (90 to 93%)   19 to 19 of 20 (95%)         coef_bank:69, alpha_buf:46
+                                                               (proved), seq:216 (proved)
+2    26 to 26 of 30 (86.7%)       15 to 19 of 20 (75 to 95%)   coef_bank:109, win_buf:119
+                                                               (proved), clock_gate:9
+                                                               (proved), coef_bank:69,
+                                                               seq:279
+3    27 to 29 of 30 (90 to 97%)   19 to 20 of 20 (95 to 100%)  seq:352 (proved)
+==== ============================ ============================ ==============================
+
+The tool's lines of the final runs:
+
+.. code-block:: text
+
+   seed 1 all 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+   seed 1 control 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+   survivor 1 (all): rtl/det_coef_bank.sv:69: 'rst || flush' stuck at 0 as the condition of 'if (rst || flush) begin', in the logic of u_banks.load_bank
+   survivor 9 (all): rtl/det_alpha_buf.sv:46: u_alphas.g_ram[0].u_ram.rst stuck at 0 as the condition of 'wr_req <= 1'b0;', in the logic of u_alphas.wr_req
+   survivor 105 (control): rtl/det_seq.sv:216: 'drop_bank == capture_bank' stuck at 1, in the logic of u_seq.window_live
+   seed 2 all 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+   seed 2 control 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+   survivor 5 (all): rtl/det_coef_bank.sv:109: u_axi.word_we stuck at 1 in 'word_we && aclk_first', in the logic of u_banks.word_write
+   survivor 7 (all): rtl/det_win_buf.sv:119: bit 2 of a constant inverted in 'if (rst) begin', in the logic of u_windows.acq_held (Yosys's $mux, pin B, bit 2 of 3)
+   survivor 10 (all): rtl/det_clock_gate.sv:9: u_gate_acq.test_en stuck at 1 at pin SE of u_gate_acq.u_icg
+   survivor 17 (all): rtl/det_coef_bank.sv:69: 'rst || flush' stuck at 0 as the condition of 'if (rst || flush) begin', in the logic of u_banks.load_bank
+   survivor 103 (control): rtl/det_seq.sv:279: the value after 'if (window_start) begin' inverted in 'if (unit_rst) begin', in the logic of u_seq.capture_bank
+   seed 3 all 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+   seed 3 control 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+   survivor 15 (all): rtl/det_seq.sv:352: '!queue_window[i].first' stuck at 1, in the logic of u_seq.hit_acq_init
+
+Each run's bars are 85% of all and 70% of control mutants, and each run also
+counts one mutant that the tool proves equivalent. Seed 2's all-mutant score
+stays at 26 because its four kills were all control mutants. The
+whole bench passes (``signoff run ... --only
 lock,design,bench -j 2``: lock, design and bench PASS, 12 of 12 runs). The
 runs take 47 s at two cores on the loaded machine, about 4 s of simulation
 in all, where the AXI reset run grew from 11,031 to 172,033 cycles (the 1,030
