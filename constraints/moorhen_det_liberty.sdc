@@ -4,11 +4,10 @@
 create_clock -name clk -period 943 [get_ports clk]
 create_clock -name aclk -period 1886 [get_ports aclk]
 
-# The views describe functional operation, so scan_en gets no arcs. The arcs
-# of scan_in and scan_out are those of the chain ends, which nothing on
-# scan_en selects, so they hold in shift too. With scan_en at 1, OpenSTA
-# passes no edge through the clock gates and times no chain at all.
-set_case_analysis 0 [get_ports scan_en]
+# scan_en has no case analysis, so that it gets setup and hold arcs into
+# every scan enable and clock gate test enable. The other arcs are the
+# functional ones whatever scan_en is. Those of scan_in and scan_out belong to
+# the chain ends, which nothing on scan_en selects, so they hold in shift too.
 
 # Loads of the nominal check. write_liberty.tcl measures its own.
 set_load 10 [all_outputs]

@@ -208,13 +208,34 @@ if {![dict size $flat_values] || ![dict size $view_values]} {
   exit 1
 }
 
+# A case analysis on scan_en would take its arcs off both sides alike and
+# still compare equal, so its setup and hold must be measured on the flat side.
+set absent {}
+foreach condition {nominal driven} {
+  foreach kind {setup hold} {
+    foreach rf {rise fall} {
+      if {![llength [dict keys $flat_values [list $condition scan_en * $kind $rf]]]} {
+        lappend absent [list $condition scan_en - $kind $rf]
+      }
+    }
+  }
+}
+
 # Differences, view minus flat, by port group
-set groups {lane_i_* lane_o_* llr_* s_axi_* rst_n scan_*}
+set groups {lane_i_* lane_o_* llr_* s_axi_* rst_n scan_en scan_*}
 set kinds {setup hold out_max out_min slew_max slew_min}
 set rows {}
 set failures {}
 set summary {}
 set ports {}
+foreach key $absent {
+  set line [format "%-8s %-22s %-5s %-8s %-5s %10s %10s %10s" {*}$key missing missing -]
+  lappend rows $line
+  lappend failures $line
+  dict set summary scan_en ports scan_en 1
+  dict set summary scan_en missing 1
+  dict set ports scan_en missing
+}
 foreach key [lsort -dictionary -index 1 [lsort -unique [concat [dict keys $flat_values] [dict keys $view_values]]]] {
   lassign $key condition port clock kind rf
   set group $port

@@ -19,20 +19,35 @@ proc port_slacks {} {
   foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
     set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
     foreach delay {max min} {
-      set ends [find_timing_paths $side $port -path_delay $delay]
+      # One path comes for each path group, and a port such as scan_en reaches
+      # both clocks' registers.
       set slack none
-      if {[llength $ends]} {
-        set slack [format %.3f [sta::time_sta_ui [[lindex $ends 0] slack]]]
+      foreach end [find_timing_paths $side $port -path_delay $delay] {
+        set value [sta::time_sta_ui [$end slack]]
+        if {$slack eq "none" || $value < $slack} {
+          set slack $value
+        }
+      }
+      if {$slack ne "none"} {
+        set slack [format %.3f $slack]
       }
       dict set slacks "[get_full_name $port] $delay" $slack
     }
+  }
+
+  # Case analysis is compared too, because functional mode holds scan_en at 0
+  # and shift times it.
+  foreach port [all_inputs -no_clocks] {
+    set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+    dict set slacks "[get_full_name $port] case" [expr {$value in {0 1} ? $value : "none"}]
   }
   return $slacks
 }
 
 proc sample {slacks} {
   foreach key {"lane_i_y0\[0\] max" "lane_i_y0\[0\] min" "lane_o_y0\[0\] max" "lane_o_y0\[0\] min"
-               "llr_valid max" "s_axi_wdata\[0\] max" "s_axi_rdata\[0\] max" "scan_in\[0\] min" "scan_out\[7\] max"} {
+               "llr_valid max" "s_axi_wdata\[0\] max" "s_axi_rdata\[0\] max" "scan_in\[0\] min" "scan_out\[7\] max"
+               "scan_en max" "scan_en min" "scan_en case"} {
     if {[dict exists $slacks $key]} {
       puts [format "  %-18s %-4s %s" {*}[split $key] [dict get $slacks $key]]
     }
@@ -181,7 +196,9 @@ if {$step eq "write"} {
   set worst 0.0
   dict for {key slack} $flow {
     set mine [expr {[dict exists $slacks $key] ? [dict get $slacks $key] : "missing"}]
-    if {$slack eq "none" || $mine eq "none" || $mine eq "missing"} {
+    set case [expr {[lindex $key end] eq "case"}]
+    set unit [expr {$case ? "" : " ps"}]
+    if {$case || $slack eq "none" || $mine eq "none" || $mine eq "missing"} {
       set same [expr {$slack eq $mine}]
     } else {
       set gap [expr {abs($mine - $slack)}]
@@ -191,7 +208,7 @@ if {$step eq "write"} {
     if {!$same} {
       incr differences
       if {$differences <= 10} {
-        puts "FAIL $key: flow SDC $slack ps, hand-off SDC $mine ps"
+        puts "FAIL $key: flow SDC $slack$unit, hand-off SDC $mine$unit"
       }
     }
   }

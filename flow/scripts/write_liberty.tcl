@@ -163,6 +163,7 @@ foreach min_max {max min} {
   set skip ""
   set templates 0
   set replaced 0
+  set checked {}
   foreach line $lines {
     if {$skip ne ""} {
       if {$line eq $skip} {
@@ -208,6 +209,7 @@ foreach min_max {max min} {
       } elseif {$type in {setup_rising hold_rising}} {
         set table [table_lines $indent $group input_slew $input_slews \
           [measured $constraints [list $pin $clock [string range $type 0 end-7] $rf] $input_slews]]
+        dict set checked [list $pin $clock [string range $type 0 end-7] $rf] 1
       } else {
         puts $out $line
         continue
@@ -222,6 +224,15 @@ foreach min_max {max min} {
   close $out
   if {!$templates || !$replaced} {
     error "$view: no table templates or no port tables in the output of write_timing_model"
+  }
+
+  # Measured constraints without an arc
+  foreach key [dict keys $constraints] {
+    lassign $key port clock kind rf
+    if {![dict exists $checked [list $port $clock $kind $rf]]} {
+      file delete $view
+      error "$view: no $kind $rf arc from $port to $clock, which was measured"
+    }
   }
   puts "Wrote $view, $replaced port tables measured"
 }
