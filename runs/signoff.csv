@@ -8,12 +8,12 @@ moorhen_det,cell_area_um2,11329.2
 moorhen_det,core_area_um2,26757.2
 moorhen_det,die_area_um2,27776.6
 moorhen_det,excepted_endpoints,0
-moorhen_det,exceptions,2
+moorhen_det,exceptions,1
 moorhen_det,hold_slack_ns,0.00782
 moorhen_det,period_ns,0.943
 moorhen_det,power_mw,72.9042
 moorhen_det,setup_slack_ns,0.011931
 moorhen_det,synth_cells,81399
 moorhen_det,throughput_gbps,2.12089
-moorhen_det,timed_endpoints,27228
+moorhen_det,timed_endpoints,33691
 moorhen_det,wire_length_um,449319
