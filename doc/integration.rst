@@ -131,9 +131,10 @@ shift   FF     163.3 ps, 188.7 ps          159.9 ps, 181.8 ps
 
 Each file names its reference registers in its header. ``make handoff`` reads
 every file in sta on the hand-off netlist and SPEF and compares the worst
-setup and hold slack at each of the 346 data ports with the flow SDC in
-openroad on the routed database. On run 13 all 692 checks agree to 0.001 ps in
-both modes at SS, TT and FF.
+setup and hold slack at each of the 346 data ports, over every path group,
+and the case analysis of each of the 180 data inputs with the flow SDC in
+openroad on the routed database. On the base block, variant eco, all 872
+checks agree to 0.001 ps in both modes at SS, TT and FF.
 
 Resets
 ------
@@ -173,11 +174,14 @@ holds until it. The shift SDC of each corner gives these as plain port
 delays. At SS, for example, ``scan_in[0]`` gets an input delay of 2296.6 ps
 (``-max``) and 254.8 ps (``-min``) against the ``clk`` port, and
 ``scan_out[0]`` an output delay of 1703.4 ps and -254.8 ps.
-Neither mode times ``scan_en``, because each holds it constant. The top must
-therefore change it only with at least one 5 ns shift period to spare before
-the next ``clk`` edge, so that every scan enable and clock gate has settled.
-Inside the block the flow times ``scan_en`` against ``clk`` as arriving at the
-mean clock arrival, which leaves its buffer tree the rest of the cycle.
+
+Functional mode holds ``scan_en`` at 0. In shift it is timed like every other
+input, against ``clk`` with the 2.0 ns budget, so it gets the same delays as
+``scan_in[0]``. The shift SDC times it into every scan enable and clock gate
+test enable, and times the capture cycles between shifts at 5 ns as well. Its
+setup and hold arcs are in the Liberty views (see Views). Inside the block the
+flow times ``scan_en`` against ``clk`` as arriving at the mean clock arrival,
+which leaves its buffer tree the rest of the cycle.
 In functional mode ``scan_out`` carries the last flop of its chain, because
 the ties of the RTL are removed when the chains are stitched, so the top must
 not rely on it being low.
@@ -224,7 +228,7 @@ View                       Covers                                       Leaves o
                            the drawing layer of its metal
 ``moorhen_det.lef``        size, signal pins on M4 and M5, supply pins  the supply straps below M8
                            on M8 and M9, blockages on M1 to M7
-``moorhen_det_*.lib``      functional mode at SS, TT and FF, with a     scan shift, power
+``moorhen_det_*.lib``      both modes at SS, TT and FF, with a          power
                            ``_min`` companion of each for hold
 ``moorhen_det.v``          the routed netlist, flat                     taps, fill, supply connections
 ``moorhen_det.spef``       extracted parasitics, for every corner       RC variation between corners
@@ -252,11 +256,15 @@ The per-corner SPEF files of the ``signoff`` run are identical to it apart
 from their date line.
 
 Each corner has two Liberty views, ``moorhen_det_<corner>.lib`` for max and
-``moorhen_det_<corner>_min.lib`` for min analysis. Both describe the
-functional mode with ``scan_en`` held low, so ``scan_en`` has no arcs. The
-``scan_in`` setup and hold arcs and the ``scan_out`` clock-to-output arcs
-are the same in shift, so the top times scan in shift with these views and
-its own shift SDC. Every port table is measured on the extracted block:
+``moorhen_det_<corner>_min.lib`` for min analysis. They leave ``scan_en``
+free, so it has setup and hold arcs against ``clk`` and ``aclk``, taken
+through its buffer tree to every scan enable and clock gate test enable.
+Every other arc is the same whatever ``scan_en`` is, because nothing on
+``scan_en`` selects the chain ends that the ``scan_in`` and ``scan_out`` arcs
+belong to. The top therefore times both modes with these views and its own
+SDC of each mode, with a case analysis of 0 on ``scan_en`` in functional
+mode as the block's own SDC has. Every port table is measured on the
+extracted block:
 setup and hold against input slew from 1 to 160 ps, and arrival and slew
 against load from 0.5 to 64 fF, so an output pin has no capacitance of its
 own. The views take an ideal edge at the block's clock pin. On run 13's
@@ -286,3 +294,24 @@ FF       113.2 ps                 251.7 ps               329.7 ps
 A ``scan_out`` wired straight to the next instance's ``scan_in`` leaves about
 138 ps of hold at FF (251.7 less 113.2 ps), before the top's own wire and
 skew.
+
+The ``scan_en`` arcs below were measured on the base block, variant eco,
+rebuilt from an empty build folder with the flow inputs of commit 675cf28.
+That block gives the same largest view errors as run 13's. Each figure is the
+view's value at an ideal input edge, the worse of rise and fall, relative to
+the edge at the block's clock pin. The last column is the largest difference
+between view and flat block over the 16 ``scan_en`` values of the corner
+(``make check-liberty``), which compares 4,040 values at each corner and
+fails when one is more than 10 ps off or missing, or when the flat block has
+no ``scan_en`` setup or hold at all.
+
+======== ============ =========== ============ ============ ================
+Corner   Setup, clk   Hold, clk   Setup, aclk  Hold, aclk   Largest error
+======== ============ =========== ============ ============ ================
+SS       484.5 ps     127.9 ps    446.8 ps     123.8 ps     0.4 ps
+TT       385.2 ps     113.8 ps    326.8 ps     98.5 ps      0.3 ps
+FF       329.2 ps     102.7 ps    265.4 ps     82.8 ps      0.2 ps
+======== ============ =========== ============ ============ ================
+
+The hold figures are positive, so the top must keep ``scan_en`` steady for up
+to 128 ps after the ``clk`` edge at the pin.
