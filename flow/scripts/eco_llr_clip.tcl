@@ -790,28 +790,40 @@ if {$round == 1} {
       lappend touched_nets $net
     }
   }
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin $::env(MOORHEN_LLR_CLIP_SETUP_MARGIN) -repair_tns 100
-
   # Hold buffers go in front of loads, and a new register's scan path ends on
   # a start cell, so for this pass the start nets that gained or lost a pin
   # and the start cells that such nets reach are free. Hold repair only
   # inserts buffers, and it leaves start paths alone while they keep more
-  # than the margin.
+  # than the margin. It runs on the start's extraction, since placement
+  # estimates of the start nets show hold misses that the block lacks, and
+  # the resizer then stops on a driver whose loads are all locked (RSZ-3009).
   if {[dict get $slack_before hold] < $::env(MOORHEN_LLR_CLIP_HOLD_MARGIN)} {
     utl::warn FLW 894 "Start hold slack is below the hold margin, so hold repair may buffer start paths"
   }
+  set freed {}
   foreach net $touched_nets {
     if {[net_pins $net] ne [dict get $before pins [$net getName]]} {
       $net setDoNotTouch 0
+      lappend freed $net
       foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
+        if {[$iterm isInputSignal] && [[$iterm getInst] isDoNotTouch]} {
           [$iterm getInst] setDoNotTouch 0
+          lappend freed [$iterm getInst]
         }
       }
     }
   }
   repair_timing -hold -hold_margin $::env(MOORHEN_LLR_CLIP_HOLD_MARGIN)
+  foreach object $freed {
+    $object setDoNotTouch 1
+  }
+
+  # New nets have no extraction yet, and without wires the resizer saw the
+  # clip paths meet timing that the extracted block then missed by 131 ps.
+  # Placement estimates stand in for every net while it repairs setup.
+  estimate_parasitics -placement
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin $::env(MOORHEN_LLR_CLIP_SETUP_MARGIN) -repair_tns 100
   foreach inst $start_insts {
     $inst setDoNotTouch 0
   }
