@@ -399,6 +399,120 @@ proc write_llr_clip_report {path source patch changes rerouted router_changed fi
     [llength [dict get $changes moved]] [dict size $rerouted] [llength $released]]
 }
 
+# Metal of the new cells on M1 and M2, pins and obstructions, placed:
+# {level x1 y1 x2 y2} with a margin around each shape
+proc new_cell_metal {block before margin} {
+  set shapes {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[dict exists $before cells [$inst getName]] || [$master isFiller]} {
+      continue
+    }
+    set boxes [$master getObstructions]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        lappend boxes {*}[$mpin getGeometry]
+      }
+    }
+    lassign [$inst getLocation] x y
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set orient [$inst getOrient]
+    foreach box $boxes {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || [$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > 2} {
+        continue
+      }
+      set x1 [$box xMin]
+      set x2 [$box xMax]
+      set y1 [$box yMin]
+      set y2 [$box yMax]
+      if {$orient in {MY R180}} {
+        lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2
+      }
+      if {$orient in {MX R180}} {
+        lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
+      }
+      lappend shapes [list [$layer getRoutingLevel] [expr {$x + $x1 - $margin}] [expr {$y + $y1 - $margin}] \
+        [expr {$x + $x2 + $margin}] [expr {$y + $y2 + $margin}]]
+    }
+  }
+  return $shapes
+}
+
+# Start nets with a wire or via on a level of the given shapes that touches
+# one of them
+proc nets_on_shapes {block shapes skip} {
+  set bin 2000
+  set index [dict create]
+  foreach shape $shapes {
+    lassign $shape level x1 y1 x2 y2
+    for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+      for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+        dict lappend index $i,$j $shape
+      }
+    }
+  }
+  set path_iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set found {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial] || [dict exists $skip [$net getName]]} {
+      continue
+    }
+    set hit 0
+    $path_iterator begin $wire
+    while {!$hit && [$path_iterator getNextPath $path]} {
+      while {!$hit && [$path_iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [[$shape getVia] getTechVia]
+          }
+          if {$via eq "NULL"} {
+            continue
+          }
+          set levels [list [[$via getBottomLayer] getRoutingLevel] [[$via getTopLayer] getRoutingLevel]]
+        } else {
+          set level [[$shape getTechLayer] getRoutingLevel]
+          set levels [list $level $level]
+        }
+        if {[lindex $levels 0] > 2} {
+          continue
+        }
+        set x1 [$shape xMin]
+        set y1 [$shape yMin]
+        set x2 [$shape xMax]
+        set y2 [$shape yMax]
+        for {set i [expr {$x1 / $bin}]} {!$hit && $i <= $x2 / $bin} {incr i} {
+          for {set j [expr {$y1 / $bin}]} {!$hit && $j <= $y2 / $bin} {incr j} {
+            if {![dict exists $index $i,$j]} {
+              continue
+            }
+            foreach cell_shape [dict get $index $i,$j] {
+              lassign $cell_shape level a1 b1 a2 b2
+              if {$level in $levels && $x1 < $a2 && $x2 > $a1 && $y1 < $b2 && $y2 > $b1} {
+                set hit 1
+                if {[$net getSigType] eq "CLOCK"} {
+                  utl::warn FLW 898 "Clock net [$net getName]: level $levels shape $x1 $y1 $x2 $y2 meets new cell metal $cell_shape"
+                }
+                break
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$hit} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
 # Route rounds after the first
 # Each round is a session of its own, since the router misses nets that turn
 # from special back to normal within one session (DRT-0218).
@@ -835,6 +949,23 @@ if {$round == 1} {
   # Wires of the changed nets
   set changes [cell_changes $before]
   set rerouted [nets_to_reroute $before $changes]
+
+  # New cells sit where only fill was, and start wires may run there on M1
+  # and M2 over their metal or within its 18 nm spacing. The router takes
+  # held wires as they are, so these would stay as shorts into the new cells
+  # (14 in the first ECO run). Such nets are routed again.
+  set crossing [nets_on_shapes $block [new_cell_metal $block $before 18] $rerouted]
+  foreach net $crossing {
+    if {[$net getSigType] eq "CLOCK"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|CKBUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+          utl::error FLW 896 "Clock net [$net getName] above the leaves runs over a new cell"
+        }
+      }
+    }
+    dict set rerouted [$net getName] $net
+  }
+  utl::info FLW 897 "[llength $crossing] start nets run over new cells' metal and are routed again"
   dict for {name net} $rerouted {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
