@@ -520,8 +520,10 @@ reason = "the register map is word-addressed and address bits 1:0 are ignored (M
 # Cells added: the patch's 727 gates and 15 flops, and up to 38 buffers (5%)
 # of hold and slew repair. Cells removed: the 426 gates that the cone diff
 # finds dead in the base netlist. Start cells are neither moved nor resized.
-# Nets rerouted: the first ECO run routed 1,285 nets, and 15% more covers the
-# held nets that a later route round frees.
+# Nets rerouted: sign-off counted 1,662 on the block of the first (trial) ECO
+# run, every net whose wires changed, and 15% more covers the held nets that
+# a later round frees. The ECO's own count (1,285 there) leaves out nets whose
+# wires the hold and release of a round rewrote.
 [[goal]]
 figure = "cells_added"
 max = 780
@@ -540,4 +542,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1480
+max = 1910
