@@ -8,11 +8,24 @@ the top. Each instance decodes the lane that its ``CTRL.LANE_SEL`` selects.
 The lane pass-through is two registers deep, so a lane reaches the fourth
 instance's east edge eight ``clk`` edges after it enters the first one.
 
-The block is signed off (SIGNOFF PASS). The one own target still open, the
-clock insertion delay, is listed in the project README (*Moorhen-DET*,
-Status) and in the release notes. The figures in these notes come from the
-block of release 1.1: run 11's routed block after the ECO stage, flow run 13
-on commit a5966f2, with the own scripts of run 14 on the same block.
+The figures in these notes come from the block of release 1.1 (run 11's
+routed block after the ECO stage, flow run 13 on commit a5966f2, own scripts
+of run 14), which run 16 rebuilt stage by stage as the base block of release
+1.2, unless a section names another block. The base block is signed off
+(SIGNOFF PASS). The one own target still open, the clock insertion delay, is
+listed in the project README (*Moorhen-DET*, Status) and in the release
+notes.
+
+Release 1.2's LLR clip block is an ECO on the base block. It keeps the
+base block's outline, pins, pin order, power grid and clock tree, which its
+sign-off checks as frozen, so the abutment and pin sections below hold for
+it unchanged. Its new flops hang on existing clock leaves, and its clock
+insertion at SS is 324.5 ps at the latest sink, with a skew of 40.9 ps. Its setup margin at SS is +0.3 ps and its hold margin at FF
++3.3 ps, against +11.9 and +7.8 ps on the base block. Views of the LLR clip
+block are written by ``make handoff FLOW_VARIANT=llr_clip
+HANDOFF=build/handoff_llr_clip VIEWS=build/views_llr_clip``. Its Liberty,
+SDC and two-instance figures had not been measured when these notes were
+written, and the tables below are the base block's.
 
 Placement and abutment
 ----------------------

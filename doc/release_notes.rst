@@ -1,6 +1,124 @@
 Moorhen-DET release notes
 =========================
 
+Release 1.2
+-----------
+
+Release 1.2 adds the programmable LLR clip level (*Moorhen-DET detector
+macro*, LLR clip level) to release 1.1's block as a functional ECO on its
+final database, and fixes three findings on the hand-off of 1.1. Two blocks
+are built side by side by ``make signoff``:
+
+============== ============================================= ==========================================
+Block          Made by                                       Sign-off configuration
+============== ============================================= ==========================================
+Base           release 1.1's flow and ECO stage, with the    ``signoff/moorhen_det.toml``
+               pin metal drawn in its own GDS
+LLR clip       the LLR clip ECO on the base block's final    ``signoff/moorhen_det_llr_clip.toml``
+               database (``make llr-clip-layout``)
+============== ============================================= ==========================================
+
+The LLR clip block is the one that integration receives. The base block
+stays buildable and signed off, because it is the ECO's start and the
+reference of its frozen checks. Its RTL, constraints and flow scripts up to
+the pin stage are those of release 1.1.
+
+Both blocks are signed off. The base block's ``signoff`` run (run 16) ends
+SIGNOFF PASS with 28 checks passed, and the LLR clip block's (run 20) with
+29, ``frozen`` among them. Release 1.2 is not yet complete: the
+``--release`` run and the hand-off of the LLR clip block had not ended when
+these notes were written, and the open items below say what else is
+outstanding.
+
+Changes since 1.1
+~~~~~~~~~~~~~~~~~
+
+``LLR_CLIP`` at 0x018 (read and write, ``LEVEL`` in bits 4:0, reset 0)
+limits both extrinsic outputs to -``LEVEL`` .. +``LEVEL`` after the 6-bit
+saturation. At ``LEVEL`` = 0 every output is as in 1.1. A window takes the
+level that the register holds just before its first LLR is loaded and keeps
+it to its end. ``rst_n`` keeps the register, and ``s_axi_aresetn`` clears
+it. Ports, latency, throughput and the other registers are unchanged, and
+0x018 no longer answers SLVERR.
+
+The GDS that ``signoff`` checks is now the hand-off GDS. A stamped stage
+after the ECO stage draws each pin shape on its metal in the block's own
+stream, and ``make handoff`` copies that file, compares the copy and fails
+when a pin shape lacks its metal.
+
+``scan_en`` is timed in the shift mode under its 2.0 ns budget, into every
+scan enable and clock gate test enable, with the capture cycles at 5 ns. The
+Liberty views carry its setup and hold arcs, held to 10 ps by ``make
+check-liberty`` like every other port (within 0.4 ps at SS, TT and FF on
+the base block).
+
+The testbench kills eight mutants that survived three seeds of the mutant
+check, and five more are proved unable to change an output. The unit
+proofs of those five stop one step short of the outputs, and three
+mutants still survive (``runs/17_mutant_survivors.rst``).
+
+ECO changes
+~~~~~~~~~~~
+
+The ECO (run 20's second run) changed the base block as follows. Every
+other cell keeps its place, size and name, and every other net its wires.
+
+======================================== ========
+Change                                   Count
+======================================== ========
+Cells added                              747
+  patch gates and flops                  742
+  hold and slew buffers                  5
+Cells removed (dead gates of old cones)  418
+Start cells resized                      0
+Start cells moved                        0
+Nets rerouted (as ``signoff`` counts)    1,708
+Nets routed by the ECO                   1,334
+  held nets freed by a later round       360
+  start nets over new cells' metal       23
+Fill cells removed under new cells       744
+Fill cells added in the gaps             996
+======================================== ========
+
+Figures of both blocks
+~~~~~~~~~~~~~~~~~~~~~~
+
+================================ ====================== ======================
+Figure                           Base block (run 16)    LLR clip block (run 20)
+================================ ====================== ======================
+Setup at SS, func                +11.9 ps               +0.3 ps
+Setup at SS, shift               +2.167 ns              +2.166 ns
+Hold, worst corner (FF)          +7.8 ps                +3.3 ps
+Clock insertion and skew at SS   322.4 ps, 40.8 ps      324.5 ps, 40.9 ps
+Clock pin slew at SS             56.5 ps                55.0 ps
+Signal slew at SS                285.1 ps               285.1 ps
+Cells synthesized, routed        81,399, 77,176         82,650, 78,337
+Utilization                      56.9%                  57.0%
+Power at full load, TT           72.9 mW                73.0 mW
+Static IR drop                   2.75%                  2.75%
+Scan chains on ``clk``           891 to 892 flops       891 to 897 flops
+Mutants, all and control         29 of 30, 19 of 20     29 of 30, 19 of 20
+================================ ====================== ======================
+
+Open items of 1.2
+~~~~~~~~~~~~~~~~~
+
+=================================== ==============================================================
+Item                                State
+=================================== ==============================================================
+LLR clip block sign-off             SIGNOFF PASS (29 checks); ``--release`` not yet run to its end
+Release run                         no ``signoff run --release`` and no hand-off of the LLR clip
+                                    block yet
+Own scripts on the LLR clip block   clock report, scan trace and shift simulation pass; the
+                                    others had not ended
+DRC coverage of the LLR clip block  the default draw of 59 windows; more seeds had not ended
+Setup margin of the LLR clip block  +0.3 ps at SS, short of the +10 ps aimed at; the clip's bound
+                                    sum and compare take about 20 gates in one cycle
+Clock insertion (own report)        322.4 ps (base) and 324.5 ps (LLR clip) at SS against the
+                                    300 ps target, within the 350 ps limit
+Surviving mutants                   three, argued equivalent and not proved
+=================================== ==============================================================
+
 Release 1.1
 -----------
 

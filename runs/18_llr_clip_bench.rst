@@ -161,3 +161,8 @@ Not checked
   bench passes for both ``NCTX`` values when run by hand.
 - The bank proofs on the patched sources were run by hand and are not part
   of CI.
+
+After this run the RTL patch widens the bound from its own five bits in
+the two compares (commit 45cd31b). The plain Verilator build of that patch
+passes highsnr and random, and the sign-off bench still passes its twelve
+runs. The cone diff found the same 19 changed and 15 new registers.

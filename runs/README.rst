@@ -34,7 +34,11 @@ Run                                   Stage reached       WNS (ps)   TNS (ps)   
 12 Trial ``eco_b``, setup to 12 ps    GDS                 +11.9 [6]_ 0          +7.8 [6]_  0        0 [7]_  2 cells added
 13 ``make signoff``, clean checkout   GDS, SIGNOFF PASS   +11.9      0          +7.8       0        0       11,329 um2 [9]_
 14 ``make signoff``, own scripts      SIGNOFF PASS, own   +11.9      0          +7.8       0        0       run 13's block
-15 Clean rebuild of v1.1             SIGNOFF PASS, own   +11.9      0          +7.8       0        0       11,329 um2
+15 Clean rebuild of v1.1              SIGNOFF PASS, own   +11.9      0          +7.8       0        0       11,329 um2
+16 Base block, empty build folder     SIGNOFF PASS, own   +11.9      0          +7.8       0        0       11,329 um2
+19 DRC, 8 seeds of v1.1's GDS         drc only            n/a        n/a        n/a        n/a      0 [10]_ 200 windows
+20 LLR clip ECO, first run            GDS, trial sign-off -131.4     -1,210     +7.4       n/a      14 [*]_ 743 cells added
+20 LLR clip ECO, second run           GDS, SIGNOFF PASS   +0.3       0          +3.3       n/a      0       11,363 um2
 ===================================== =================== ========== ========== ========== ======== ======= ================
 
 .. [1] Without wires, before placement.
@@ -50,6 +54,10 @@ Run                                   Stage reached       WNS (ps)   TNS (ps)   
    ``lvs``); the router left none.
 .. [9] ``signoff`` cell area after the ECO stage, which added 2 buffers and
    resized 4 cells.
+.. [10] Markers beyond the rules that stock blocks break, on 200 of the 294
+   windows; the other windows were not checked.
+.. [*] Shorts that ``lvs`` found between held start wires and the new flops'
+   M2; the router reported none.
 
 Run 02 failed in detailed placement (DPL-0033) and led to soft blockages.
 Run 03 ended at a drop of 1.96% on VDD and 2.42% on VSS at the slow corner,
@@ -64,6 +72,12 @@ this page under ``build/flow/reports/asap7/moorhen_det/base``
 (``3_place_timing.rpt``, ``timing_moorhen_det_func.rpt``, ``ir/`` and
 ``channel/``) and ``.../eco`` (``eco_changes.rpt``, the clock reports).
 
-``signoff.csv`` holds the main figures of the latest whole ``signoff`` run.
+Runs 17 and 18 ran only the bench, coverage and mutant checks, and have no
+row here. The LLR clip block's results are under ``.../llr_clip`` (its
+change report ``eco_llr_clip_changes.rpt``), and the patched sources and the
+cone diff under ``build/eco/llr_clip``.
+
+``signoff.csv`` holds the main figures of the latest whole ``signoff`` run of
+each block.
 It is written by ``signoff run signoff/moorhen_det.toml --record``, and the
 check ``record`` compares later runs with it.
