@@ -26,9 +26,12 @@ the pin stage are those of release 1.1.
 Both blocks are signed off. The base block's ``signoff`` run (run 16) ends
 SIGNOFF PASS with 28 checks passed, and the LLR clip block's (run 20) with
 29, ``frozen`` among them. Release 1.2 is not yet complete: the
-``--release`` run and the hand-off of the LLR clip block had not ended when
-these notes were written, and the open items below say what else is
-outstanding.
+``--release`` run of the LLR clip block had not ended when these notes were
+written, and the open items below say what else is outstanding. Its
+hand-off views (``make handoff FLOW_VARIANT=llr_clip``) are written and pass
+their checks: the GDS equal to the signed-off one, the SDC of each mode and
+corner, four abutted instances and the pin order against the base block's
+description.
 
 Changes since 1.1
 ~~~~~~~~~~~~~~~~~
@@ -107,11 +110,10 @@ Open items of 1.2
 Item                                State
 =================================== ==============================================================
 LLR clip block sign-off             SIGNOFF PASS (29 checks); ``--release`` not yet run to its end
-Release run                         no ``signoff run --release`` and no hand-off of the LLR clip
-                                    block yet
-Own scripts on the LLR clip block   clock report, scan trace and shift simulation pass; the
-                                    others had not ended
-DRC coverage of the LLR clip block  the default draw of 59 windows; more seeds had not ended
+Release run                         ``signoff run --release`` on the LLR clip block had not ended
+Own scripts on the LLR clip block   all that ended pass; idle power and the reset simulation
+                                    had not ended
+DRC coverage of the LLR clip block  129 of 294 windows over three draws, clean
 Setup margin of the LLR clip block  +0.3 ps at SS, short of the +10 ps aimed at; the clip's bound
                                     sum and compare take about 20 gates in one cycle
 Clock insertion (own report)        322.4 ps (base) and 324.5 ps (LLR clip) at SS against the

@@ -49,5 +49,22 @@ Each seed ran at three threads beside the ECO run, which is why a seed took
 Release 1.2's block
 -------------------
 
-The LLR clip block's seeds were started once its GDS was written, and are
-recorded here when they end.
+On the LLR clip block of run 20 (its pinned GDS), seeds 1 and 2 ran beside
+its sign-off, whose own draw without a seed adds a third set:
+
+==================== ======= ======= ================================= ===========
+Draw                 Windows Result  Markers of stock rules (rules)    Minutes
+==================== ======= ======= ================================= ===========
+seed 1               59      PASS    68,818 (16)                       41
+seed 2               59      PASS    69,697 (16)                       41
+sign-off, no seed    59      PASS    69,914 (16)                       20
+==================== ======= ======= ================================= ===========
+
+.. code-block:: text
+
+   union: 129 of 294 windows (43.9%), grid 14 x 21
+
+The three draws cover 129 windows (43.9%), all clean. More seeds of this
+block were not run before these records were written, so less than half of
+its die has been through the deck. The seeds ran at two threads on a loaded
+machine, hence their 41 minutes.

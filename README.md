@@ -40,10 +40,12 @@ with 28 checks passed. Its own scripts all pass on it, and
 The LLR clip block is **signed off** as well: its own configuration
 (`signoff/moorhen_det_llr_clip.toml`, the same limits, a `[frozen]` table on
 the base block and goals on the ECO's size) ends SIGNOFF PASS with 29
-checks passed, and its figures are recorded in `runs/signoff.csv`. Its own
-scripts have been run only in part, and release 1.2 is not yet made: no
-`signoff run --release` and no hand-off of the clip block had ended when
-these figures were taken (see Open). The runs are recorded in
+checks passed, and its figures are recorded in `runs/signoff.csv`. Its
+hand-off views are written and checked (`make handoff FLOW_VARIANT=llr_clip`
+into `build/handoff_llr_clip`), and its own scripts pass as far as they had
+run. Release 1.2 is not yet made: `signoff run --release` on the clip
+block's configuration had not ended when these figures were taken (see
+Open). The runs are recorded in
 `runs/16_base_block.rst` to `runs/20_llr_clip_eco.rst`.
 
 The outline fixed at the RTL freeze is a die of 136.080 x 204.120 um
@@ -71,17 +73,17 @@ follows in brackets.
 | Clock skew | 60 ps target, 80 limit | 40.9 ps SS (base: 40.8 ps) | `make clock-report`, `signoff` clocks |
 | Clock pin slew | 60 ps at every pin of the tree | 55.0 ps SS (base: 56.5 ps), 49.8 ps TT | `make clock-report`, `signoff` clocks |
 | Utilization, aspect | 52% at start, 1.5 | 57.0% routed (base: 56.9%); 136.080 x 204.120 um | `signoff` placement |
-| DRC, LVS, routing | clean | clean, on the default draw of 59 windows; 8 more seeds on release 1.1's GDS drew 200 of 294 windows, all clean | `signoff` drc, lvs, routing |
+| DRC, LVS, routing | clean | clean; the deck on 129 of 294 windows over three draws (release 1.1's GDS: 200 windows over eight seeds, clean) | `signoff` drc, lvs, routing |
 | Static IR drop | 3% per rail | 2.75% (19.3 mV) at the bump sites | `signoff` ir |
 | Power at full load | none | 73.0 mW at TT (base: 72.9 mW) | `signoff` power |
 | ECO size | own goals | 747 cells added, 418 removed, none moved or resized, 1,708 nets rerouted | `signoff` frozen, goals |
 | Scan chains | 7 on `clk` within 2%, 1 on `aclk` | 891 to 897 flops on `clk`, 159 on `aclk` (base: 891 to 892, 154); shift simulation passed | `make check-scan scan-sim` |
-| SLVT share | at most 32% | base block 27.4%; clip block not yet run | `make slvt` |
-| Idle power | at most 15% of full load | base block 8.61%; clip block not yet run | `checks/idle_power.sh` |
-| Liberty against extraction | within 10 ps | base block: within 1.6 ps at SS, 1.1 ps at TT and FF, `scan_en` within 0.4 ps; clip block not yet run | `make check-liberty` |
-| Two abutted instances | close setup and hold at SS and FF | base block: setup 589.9 ps, hold 180.2 ps at SS; 762.0 and 81.7 ps at FF | `make pair-timing` |
-| Abutment of four instances | every lane pin joined | base block: 312 of 312 lane pins joined | `make check-abutment` |
-| Reset with X | no unknown control output | base block: none | `make xprop` |
+| SLVT share | at most 32% | 27.45% (base: 27.42%) | `make slvt` |
+| Idle power | at most 15% of full load | base block 8.61%; clip block had not ended | `checks/idle_power.sh` |
+| Liberty against extraction | within 10 ps | 0 of 4,040 values beyond 10 ps at SS, TT and FF (base: within 1.6 ps, `scan_en` within 0.4 ps) | `make check-liberty` |
+| Two abutted instances | close setup and hold at SS and FF | views: setup 589.0 ps, hold 179.9 ps at SS; 761.5 and 81.5 ps at FF; flat within 0.7 ps (base: 589.9, 180.2, 762.0, 81.7 ps) | `make pair-timing` |
+| Abutment of four instances | every lane pin joined | passes on both blocks, pin order unchanged against the base block's description | `make check-abutment`, `make check-floorplan` |
+| Reset with X | no unknown control output | base block: none; clip block had not run | `make xprop` |
 
 ### Closed
 
@@ -139,22 +141,23 @@ follows in brackets.
 ### Open
 
 - Release 1.2 itself: `signoff run --release` on the clip block's
-  configuration, its hand-off views with their checks, and `make signoff`
-  in one piece from a clean checkout for both configurations. Each block
+  configuration, and `make signoff` in one piece from a clean checkout for
+  both configurations. Each block
   was built and signed off here by its stages and the sign-off command run
   one after the other from an empty build folder, not by one `make
   signoff`.
-- The clip block's own scripts: the clock report, the scan trace and the
-  shift simulation pass on it; the Liberty views and their check, the
-  hand-off, the two-instance and scan port reports, SLVT share, idle power
-  and the reset simulation had not ended when these figures were taken.
+- The clip block's own scripts: clock report, scan trace and shift
+  simulation, hand-off with its SDC, abutment and floorplan checks, Liberty
+  check, two-instance and scan port reports and SLVT share pass on it.
+  Idle power, the reset simulation and the picture had not ended when
+  these figures were taken.
 - Setup of the clip block is +0.3 ps at SS, short of the 10 ps aimed at.
   The clip's bound runs from `LEVEL` or the held level through a 7-bit sum
   and a 12-bit compare, about 20 gates, in one cycle. More margin needs the
   bound sum registered a cycle earlier, a change of the RTL and of the
   edge at which a new level takes effect.
-- DRC on the clip block beyond the default draw: seeds were started and
-  had not ended.
+- DRC on the clip block covers 129 of the 294 windows (seeds 1 and 2 and
+  the default draw, all clean); more seeds were not run.
 - Three mutants of seeds 1 and 2 still survive, two in `det_coef_bank` and
   one in `det_seq`; each is argued equivalent in
   `runs/17_mutant_survivors.rst` and none is proved. The five proofs stop
