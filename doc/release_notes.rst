@@ -25,13 +25,13 @@ the pin stage are those of release 1.1.
 
 Both blocks are signed off. The base block's ``signoff`` run (run 16) ends
 SIGNOFF PASS with 28 checks passed, and the LLR clip block's (run 20) with
-29, ``frozen`` among them. Release 1.2 is not yet complete: the
-``--release`` run of the LLR clip block had not ended when these notes were
-written, and the open items below say what else is outstanding. Its
-hand-off views (``make handoff FLOW_VARIANT=llr_clip``) are written and pass
-their checks: the GDS equal to the signed-off one, the SDC of each mode and
-corner, four abutted instances and the pin order against the base block's
-description.
+29, ``frozen`` among them. ``signoff run --release`` on the LLR clip
+block's configuration also ends SIGNOFF PASS (30 checks, the record check
+among them). Its hand-off views (``make handoff FLOW_VARIANT=llr_clip``) are
+written and pass their checks: the GDS equal to the signed-off one, the SDC
+of each mode and corner, four abutted instances and the pin order against
+the base block's description. The open items below say what is still
+outstanding.
 
 Changes since 1.1
 ~~~~~~~~~~~~~~~~~
@@ -109,8 +109,8 @@ Open items of 1.2
 =================================== ==============================================================
 Item                                State
 =================================== ==============================================================
-LLR clip block sign-off             SIGNOFF PASS (29 checks); ``--release`` not yet run to its end
-Release run                         ``signoff run --release`` on the LLR clip block had not ended
+Clean rebuild                       no single ``make signoff`` from a clean checkout has built and
+                                    signed off both blocks yet
 Own scripts on the LLR clip block   all that ended pass; idle power and the reset simulation
                                     had not ended
 DRC coverage of the LLR clip block  129 of 294 windows over three draws, clean

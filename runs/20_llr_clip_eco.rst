@@ -144,3 +144,8 @@ into the scan input of its chain neighbour ``load_done_bank``. ``equiv``
 proves the block's netlist equal to the patched synthesis, ``rtl`` proves
 it against the patched RTL, and ``frozen`` passes with the 418 swept gates
 and the 15 new registers as its only exceptions.
+
+``signoff run signoff/moorhen_det_llr_clip.toml --release -j 8`` on the same
+block then ended ``SIGNOFF PASS moorhen_det_llr_clip: 30 passed; not
+applicable: antenna, rebuilt, levels, faults``, the record check comparing
+it with the figures just recorded.

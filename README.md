@@ -43,8 +43,10 @@ the base block and goals on the ECO's size) ends SIGNOFF PASS with 29
 checks passed, and its figures are recorded in `runs/signoff.csv`. Its
 hand-off views are written and checked (`make handoff FLOW_VARIANT=llr_clip`
 into `build/handoff_llr_clip`), and its own scripts pass as far as they had
-run. Release 1.2 is not yet made: `signoff run --release` on the clip
-block's configuration had not ended when these figures were taken (see
+run. `signoff run --release` on the clip block's configuration ends
+SIGNOFF PASS with 30 checks passed, the record check among them. Release
+1.2 is not yet closed: two own scripts of the clip block had not ended, and
+no single `make signoff` from a clean checkout has built both blocks (see
 Open). The runs are recorded in
 `runs/16_base_block.rst` to `runs/20_llr_clip_eco.rst`.
 
@@ -140,9 +142,8 @@ follows in brackets.
 
 ### Open
 
-- Release 1.2 itself: `signoff run --release` on the clip block's
-  configuration, and `make signoff` in one piece from a clean checkout for
-  both configurations. Each block
+- `make signoff` in one piece from a clean checkout for both
+  configurations. Each block
   was built and signed off here by its stages and the sign-off command run
   one after the other from an empty build folder, not by one `make
   signoff`.
