@@ -94,33 +94,43 @@ picture:
 # GDS and the ECO stage on the routed block (mk/eco.mk), signed off in every
 # mode and corner, with the project's own scripts on it. The LLR clip block
 # is the functional ECO on the base block's database (mk/llr_clip.mk,
-# mk/llr_clip_layout.mk), signed off and checked the same way. A failure of
-# the first does not stop the second.
+# mk/llr_clip_layout.mk), signed off and checked the same way. Once the base
+# block's database stands, the two go side by side: the clip ECO's six
+# threads next to the base block's sign-off. The own scripts run after a
+# failed sign-off too, and the target fails unless both runs end SIGNOFF PASS.
 SIGNOFF_FULL = $(CURDIR)/build/signoff_full
 SIGNOFF_LLR_CLIP = $(CURDIR)/build/signoff_llr_clip
+SIGNOFF_CORES ?= 8
 
 .PHONY: signoff-base signoff-llr-clip
 
 signoff:
-	status=0; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory signoff-llr-clip || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory eco
+	@$(call side_by_side,$(CURDIR)/build/signoff_logs,signoff-base signoff-llr-clip)
+
+# $(1) configuration, $(2) output folder, $(3) more options. The verdict is
+# the last line of the run.
+signoff_verdict = signoff run $(1) -j $(SIGNOFF_CORES) --out $(2) $(3) 2>&1 | tee $(2).log; \
+	tail -n 1 $(2).log | grep -qx 'SIGNOFF PASS' || { echo "signoff: $(1) did not pass"; status=1; }
 
 signoff-base:
 	$(MAKE) --no-print-directory eco
-	signoff run signoff/moorhen_det.toml -D variant=$(ECO_VARIANT) -j $(NUM_CORES) --out $(SIGNOFF_FULL) || true
-	$(MAKE) --no-print-directory own-checks FLOW_VARIANT=$(ECO_VARIANT)
+	status=0; \
+	$(call signoff_verdict,signoff/moorhen_det.toml,$(SIGNOFF_FULL),-D variant=$(ECO_VARIANT)); \
+	$(MAKE) --no-print-directory own-checks FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
+	exit $$status
 
 # The clip block's views, hand-off and picture go to folders of their own,
 # and the reset check reads the patched RTL.
 signoff-llr-clip:
 	$(MAKE) --no-print-directory llr-clip
 	$(MAKE) --no-print-directory llr-clip-layout
-	signoff run signoff/moorhen_det_llr_clip.toml -j $(NUM_CORES) --out $(SIGNOFF_LLR_CLIP) || true
+	status=0; \
+	$(call signoff_verdict,signoff/moorhen_det_llr_clip.toml,$(SIGNOFF_LLR_CLIP)); \
 	$(MAKE) --no-print-directory own-checks FLOW_VARIANT=$(LLR_CLIP_LAYOUT_VARIANT) \
 		HANDOFF=$(CURDIR)/build/handoff_llr_clip VIEWS=$(CURDIR)/build/views_llr_clip \
-		PICTURE_DIR=$(CURDIR)/build/llr_clip XPROP_FILES='$(LLR_CLIP_RTL)'
+		PICTURE_DIR=$(CURDIR)/build/llr_clip XPROP_FILES='$(LLR_CLIP_RTL)' || status=1; \
+	exit $$status
 
 own-checks:
 	status=0; \

@@ -292,7 +292,8 @@ module det_axi_regs #(
     .rst       (axi_rst),
     .load_req  (load_read),
     .load_addr (load_addr),
-    .axi_req   ((state == WRITE_ACCEPT && pred_write_ok) || (state == READ_ACCEPT && is_pred)),
+    // A transfer cut by the AXI reset leaves the SRAM as it was
+    .axi_req   (!axi_rst && ((state == WRITE_ACCEPT && pred_write_ok) || (state == READ_ACCEPT && is_pred))),
     .axi_we    (state == WRITE_ACCEPT),
     .axi_addr  (addr_q[7:0]),
     .axi_data  (wdata_q),

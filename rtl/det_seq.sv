@@ -221,7 +221,9 @@ module det_seq (
     if (core_rst) begin
       state <= WAIT_LOW;
       lane_sel <= '0;
-      lane_hold <= 1'b0;
+      // The capture register is cleared by the reset, so the first cycle after
+      // it holds no sampled step: WAIT_LOW waits for one that was sampled.
+      lane_hold <= 1'b1;
     end else begin
       // CTRL acts whenever no sector is being captured. EN and SET_SEL are
       // read directly, so a write during a sector acts on the next one even
@@ -561,12 +563,23 @@ module det_seq (
     end
   end
 
-  // Queue invariants
+  // Queue invariants. capture_entry has no reset, so the spacing check reads
+  // it only once a window start since the reset has set it. entry_set serves
+  // the check alone.
+  logic entry_set;
+
+  always_ff @(posedge clk) begin
+    if (core_rst)
+      entry_set <= 1'b0;
+    else if (!unit_rst && window_start)
+      entry_set <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     if (!unit_rst && window_start && window_live) begin
       assert (!queue_valid[wr_ptr])
         else $error("det_seq: window queue overflow");
-      assert (!queue_valid[capture_entry] || queue_age[capture_entry] >= 9'd65)
+      assert (!entry_set || !queue_valid[capture_entry] || queue_age[capture_entry] >= 9'd65)
         else $error("det_seq: window starts less than 64 cycles apart");
     end
     if (!unit_rst) begin
