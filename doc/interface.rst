@@ -91,7 +91,7 @@ Offset        Name             Access   Fields
 ============= ================ ======== ===================================================
 0x000         ``ID``           RO       0x4D44_5431
 0x004         ``CONFIG``       RO       [4:0] ``NCTX``, [12:8] number of sets (16)
-0x008         ``CTRL``         RW       [0] ``EN``, [5:4] ``LANE_SEL``, [11:8] ``SET_SEL``, [16] ``FLUSH`` (write 1, reads 0)
+0x008         ``CTRL``         RW       [0] ``EN``, [5:4] ``LANE_SEL``, [11:8] ``SET_SEL``, [16] ``FLUSH`` (write 1, reads 0), other bits read 0 and ignore writes
 0x00C         ``STATUS``       RO/W1C   see below
 0x010         ``DROP_COUNT``   RO       [15:0] sectors dropped for an invalid bank, saturating
 0x014         ``SECTOR_COUNT`` RO       [15:0] sectors accepted at their start, wrapping
@@ -108,7 +108,7 @@ Bit   Name             Access Set by
 1     ``BUSY``         RO     a sector being captured or a window in flight, until t(last) + 276 (live)
 8     ``ERR_WSTART``   W1C    ``wstart`` inside a window
 9     ``ERR_NOSTART``  W1C    a valid step without a leading ``wstart``
-10    ``ERR_SPACING``  W1C    a sector start less than 64 cycles after the previous window start
+10    ``ERR_SPACING``  W1C    a sector start less than 64 cycles after the last window start that was captured
 11    ``ERR_BANKS``    W1C    a sector start while both banks are assigned
 12    ``DROPPED``      W1C    a sector dropped because its bank was not valid at 128 cycles
 ===== ================ ====== ==============================================================
@@ -135,8 +135,8 @@ A register write changes only the byte lanes whose ``s_axi_wstrb`` bit is set.
 Writes to ``ID``, ``CONFIG``, ``DROP_COUNT`` and ``SECTOR_COUNT`` are ignored
 and answer OKAY.
 
-A write to ``PRED`` must have all four strobes set. A partial-strobe write
-answers SLVERR and leaves the SRAM unchanged.
+A write to ``PRED`` without all four strobes set, none included, answers
+SLVERR and leaves the SRAM unchanged.
 
 Any address that the table does not list answers SLVERR, with read data 0 and
 no side effect.
@@ -144,7 +144,9 @@ no side effect.
 Transfers
 ---------
 
-The slave serves one transfer at a time.
+The slave serves one transfer at a time. A transfer is accepted at the
+``aclk`` edge that raises its ready, and the handshake follows at the next
+``aclk`` edge.
 
 * A write is accepted when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both
   high: ``s_axi_awready`` and ``s_axi_wready`` rise together for one cycle.

@@ -212,6 +212,9 @@ sector it comes on every 64th step, and the sector ends at the first step with
 ``valid`` low. Window starts must be at least 64 cycles apart, across sectors
 too.
 
+The framing judges the step sampled at edge E at edge E + 2, with ``CTRL`` as
+it stands after edge E + 1.
+
 The framing logic is in one of three states:
 
 ============= =================================================================
@@ -231,7 +234,7 @@ Error           Case
 =============== ===============================================================
 ``ERR_WSTART``  ``wstart`` on a step that is not the 65th of a window (a window has not ended)
 ``ERR_NOSTART`` a valid step in ``READY`` without ``wstart``, or the 65th step of a window without ``wstart``
-``ERR_SPACING`` a sector start less than 64 cycles after the previous window start
+``ERR_SPACING`` a sector start less than 64 cycles after the last window start that was captured
 ``ERR_BANKS``   a sector start while both coefficient banks are assigned
 =============== ===============================================================
 
@@ -364,15 +367,19 @@ sets can be in flight at once.
   aborts when the request falls before the last word.
 * The valid bit is sampled at t(s) + 128, where s is the sector's first
   window. A sector whose bank is not valid then is dropped whole: it gives no
-  LLRs, ``DROP_COUNT`` increments and ``STATUS.DROPPED`` is set.
-* A bank stays assigned until t(last) + 272, after the backward unit's last
-  use of its cross taps and offsets in the sector's last window, or until the
-  sector is dropped. The window leaves the queue at t(last) + 276, when
+  LLRs, ``DROP_COUNT`` increments and ``STATUS.DROPPED`` is set. A dropped
+  sector is still captured to its end, so its protocol errors set their
+  ``STATUS`` bits, and ``STATUS.BUSY`` stays high while it is captured.
+* A bank stays assigned until the backward unit's last use of its cross taps
+  and offsets in the sector's last window, or until the sector is dropped. A
+  sector whose t(s) is t(last) + 271 or later can take the bank. The window
+  leaves the queue at t(last) + 276, when
   ``STATUS.BUSY`` falls if no other window is in flight.
 
 The backward unit needs the cross taps and offsets, so a bank is held about
-270 cycles after its sector's last window starts. Sectors shorter than four
-windows back to back therefore refuse every third sector with ``ERR_BANKS``.
+270 cycles after its sector's last window starts. Back-to-back sectors of two
+or three windows therefore refuse every third sector with ``ERR_BANKS``, and
+one-window sectors three of every five.
 
 The load takes 2 x ``NCTX`` + 4 ``aclk`` cycles. An AXI access waits for
 at most one load, and a load for at most one AXI access, so the load ends well
@@ -385,21 +392,36 @@ An idle loader out of reset takes the request of a sector at the first
 t(s) + 5 or t(s) + 6. A transfer presented to the idle slave at an earlier
 ``aclk`` edge is accepted at that edge, and one first presented at that edge
 or later waits until the load has ended. It is accepted at the
-(2 x ``NCTX`` + 5)th ``aclk`` edge after the one that took the request. For
+(2 x ``NCTX`` + 4)th ``aclk`` edge after the one that took the request. For
 example, when ``aclk`` rises with the odd ``clk`` edges, a sector with t(s) =
 100 has its request taken at edge 105, and one with t(s) = 101 at edge 107.
 At ``NCTX`` = 4, a read presented to the slave at edge 105 or 107 while the
-request of the first sector is taken at edge 105 is accepted at edge 131.
+request of the first sector is taken at edge 105 is accepted at edge 129.
+
+A load cut by ``FLUSH`` or ``rst_n`` loses its request. The loader is idle
+again, and an idle slave accepts a transfer, by the third ``aclk`` edge after
+the edge at which the ``FLUSH`` write takes effect or the first ``clk`` edge
+that samples ``rst_n`` low. Within those edges the slave may or may not
+accept a transfer, and a request raised just before the cut may start a load,
+which is aborted the same way. A load cut by ``s_axi_aresetn`` keeps its
+request, so it starts again from its first word at the first ``aclk`` edge
+after the reset, and a transfer waits for it as for any load.
 
 Control, errors and mode changes
 --------------------------------
 
 ``CTRL.EN``, ``CTRL.LANE_SEL`` and ``CTRL.SET_SEL`` are copied into the core
-in every cycle in which no sector is being captured, so a write during a
-sector acts on the next one. ``CTRL.FLUSH`` stops every unit at once, empties
-the window queue, drops the load request, clears both bank valid bits, keeps
-``llr_valid`` low until the next sector's output and puts the framing into
-``WAIT_LOW``.
+in every cycle in which no sector is being captured. A write that takes
+effect at t(s) + 1 or earlier acts on the sector that starts at t(s), and a
+later one acts on the next sector. After a ``LANE_SEL`` change that takes
+effect at edge C, a sector start on the new lane sampled at C + 2 or later
+can be taken, and one sampled at C + 1 is not.
+
+``CTRL.FLUSH`` stops every unit at once, empties the window queue, drops the
+load request, clears both bank valid bits, keeps ``llr_valid`` low until the
+next sector's output and puts the framing into ``WAIT_LOW``. When the write
+takes effect at ``aclk`` edge H, the units clear at ``clk`` edge H + 2, and an
+LLR loaded into the output registers at H + 1 or earlier still leaves.
 
 Signals between the clocks follow one rule. The clocks are synchronous (the
 rising edges of ``aclk`` coincide with every other rising edge of ``clk``), so
@@ -419,7 +441,13 @@ Both resets are synchronous and active low. No flop has an asynchronous pin.
 status bits and counters. The pass-through keeps running, nothing is captured
 from the lane, and ``llr_valid`` stays low. The framing leaves reset in
 ``WAIT_LOW``, so a reset that ends in the middle of a sector starts no
-fragment. The load request falls, so the loader aborts. AXI stays usable, shows
+fragment. Counting from R, the first ``clk`` edge that samples ``rst_n`` high,
+the framing judges on lane 0 the steps sampled from R on, so a start sampled at
+R + 1 after a valid-low step at R is decoded. The reset returns the core's lane
+selection to lane 0 while ``CTRL.LANE_SEL`` keeps its value, so on
+lanes 1 to 3 the change of lane holds the framing one cycle longer, and it
+judges the steps sampled from R + 1 on. An earlier start is not taken, and
+gives no error. The load request falls, so the loader aborts. AXI stays usable, shows
 the core reset in ``STATUS.CORE_RESET`` and can reach the predictor SRAM. While
 ``rst_n`` is low every unit clock gate is held open, because the units reset
 synchronously and a closed gate would keep stale valid bits in their
