@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 include mk/stamps.mk
 
 .PHONY: synth floorplan global-place place cts route finish clock-report eco picture handoff signoff own-checks slvt idle-power xprop ci-flow ci-checks early check-floorplan check-constraints \
-	check-placement ir channel timing die-size clean-synth
+	check-placement ir ir-sweep channel timing die-size clean-synth
 
 # Each stage is run only when its stamp differs (mk/stamps.mk). The flow's
 # do- targets skip its own date checks, which would otherwise start again
@@ -121,12 +121,17 @@ signoff-base:
 	exit $$status
 
 # The clip block's views, hand-off and picture go to folders of their own,
-# and the reset check reads the patched RTL.
+# and the reset check reads the patched RTL. The frozen except list names
+# gates of the base block's synthesis, so it is compared with the ECO's
+# change report before the sign-off reads it.
 signoff-llr-clip:
 	$(MAKE) --no-print-directory llr-clip
 	$(MAKE) --no-print-directory llr-clip-layout
 	status=0; \
-	$(call signoff_verdict,signoff/moorhen_det_llr_clip.toml,$(SIGNOFF_LLR_CLIP)); \
+	if python3 flow/scripts/llr_clip_except.py --check $(LLR_CLIP_LAYOUT_REPORTS)/eco_llr_clip_changes.rpt \
+	    signoff/moorhen_det_llr_clip.toml; then \
+	  $(call signoff_verdict,signoff/moorhen_det_llr_clip.toml,$(SIGNOFF_LLR_CLIP)); \
+	else status=1; fi; \
 	$(MAKE) --no-print-directory own-checks FLOW_VARIANT=$(LLR_CLIP_LAYOUT_VARIANT) \
 		HANDOFF=$(CURDIR)/build/handoff_llr_clip VIEWS=$(CURDIR)/build/views_llr_clip \
 		PICTURE_DIR=$(CURDIR)/build/llr_clip XPROP_FILES='$(LLR_CLIP_RTL)' || status=1; \
@@ -199,6 +204,27 @@ check-placement:
 ir:
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/ir_estimate.tcl \
 		RUN_LOG_NAME_STEM=ir_estimate MOORHEN_ODB=$(ODB) run
+
+# The drop check of the sign-off at other offsets of the bump grid against
+# the die: one 50 um period in eight steps, which holds the offsets of the
+# four abutted instances (5 + 13.92k um for the grid of the analysed block).
+IR_OFFSETS ?= 5 11.96 18.92 25.88 32.84 39.8 46.76 53.72
+IR_SWEEP = $(CURDIR)/build/ir_sweep
+
+ir-sweep:
+	rm -rf $(IR_SWEEP) && mkdir -p $(IR_SWEEP)
+	for x in $(IR_OFFSETS); do \
+	  mkdir -p $(IR_SWEEP)/config_x$$x && \
+	  openroad -no_splash -python -exit flow/scripts/bump_sites.py $(FINAL)/6_final.odb \
+	    signoff/moorhen_det.toml $(IR_SWEEP)/config_x$$x/moorhen_det.toml --x $$x || exit 1; \
+	done
+	for x in $(IR_OFFSETS); do \
+	  signoff run $(IR_SWEEP)/config_x$$x/moorhen_det.toml --only ir -D variant=$(FLOW_VARIANT) \
+	    -j $(SIGNOFF_CORES) --out $(IR_SWEEP)/x$$x > $(IR_SWEEP)/x$$x.log 2>&1; \
+	  tail -n 1 $(IR_SWEEP)/x$$x.log; \
+	done
+	python3 flow/scripts/ir_sweep_summary.py $(IR_SWEEP) 3.0 > $(IR_SWEEP)/summary.txt; \
+	status=$$?; cat $(IR_SWEEP)/summary.txt; exit $$status
 
 # The pictures need the GUI, which runs without a display.
 channel:

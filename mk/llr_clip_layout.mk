@@ -23,10 +23,10 @@ LLR_CLIP_LAYOUT_INPUTS = flow/config.mk constraints/moorhen_det_flow.sdc constra
 # bound.
 LLR_CLIP_CORES = 6
 
-# Setup is repaired to the ECO stage's 12 ps and hold to 5 ps. New nets have
-# no parasitics until the extraction after the route, so the margins cover
-# their wires.
-LLR_CLIP_SETUP_MARGIN ?= 12
+# Setup is repaired on placement estimates to 30 ps and hold to 5 ps. The
+# clip paths came out of extraction 19 ps worse than their estimates (+19.6
+# against +0.3 ps in the second ECO run), so 30 ps leaves them the 10 ps aim.
+LLR_CLIP_SETUP_MARGIN ?= 30
 LLR_CLIP_HOLD_MARGIN ?= 5
 LLR_CLIP_ROUTE_ROUNDS ?= 3
 LLR_CLIP_ROUTE_ITERATIONS ?= 4

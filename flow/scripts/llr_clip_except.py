@@ -61,6 +61,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report", help="eco_llr_clip_changes.rpt of the ECO run")
     parser.add_argument("toml", help="sign-off configuration whose except list is replaced")
+    parser.add_argument("--check", action="store_true",
+                        help="change nothing, and fail when the configuration's list differs from the report's")
     arguments = parser.parse_args()
 
     block = except_block(read_report(arguments.report))
@@ -74,6 +76,12 @@ def main():
         if len(places) != 1:
             raise SystemExit(f"llr_clip_except: {arguments.toml} has no markers and no single 'except = []' line")
         text[places[0]:places[0] + 1] = block
+    if arguments.check:
+        with open(arguments.toml) as stream:
+            if stream.read().split("\n") != text:
+                raise SystemExit(f"llr_clip_except: the except list of {arguments.toml} differs from {arguments.report}")
+        print(f"llr_clip_except: {arguments.toml} lists the changes of {arguments.report}")
+        return 0
     with open(arguments.toml, "w") as stream:
         stream.write("\n".join(text))
     names = sum(1 for line in block if line.startswith('  "'))
