@@ -39,7 +39,7 @@
       "+test=protocol",
       "+test=rst_core",
       "+test=rst_axi",
-      "+test=rst_both",
+      "+test=rst_both +verilator+rand+reset+2 +verilator+seed+44",
       "+test=flush",
       "+test=axi",
       "+test=highsnr",

@@ -443,6 +443,52 @@ task automatic enable_against_start(int lane, int record);
   else note($sformatf("a first step sampled %0d edges after the EN write is issued is ignored", transition - 4));
 endtask
 
+// rst_n released inside a sector, so that R, the first edge that samples
+// rst_n high again, falls on step k. The framing must take no step of that
+// sector, whatever k is, the window start at step 64 included. Even k + lane
+// hold rst_n for the minimum of 8 edges, odd ones for 9 to 20.
+localparam int RELEASE_STEPS = 80;
+localparam int RELEASE_LAST  = 67;
+
+task automatic release_inside_sector(int old_lane, int record);
+  int     lane;
+  int     length;
+  int     id;
+  longint start;
+  longint reset_edge;
+  int     failures_before;
+  int     wrong [$];
+
+  lane = old_lane;
+  for (int next = 0; next < 4; next++) begin
+    if (next != lane) switch_lane(lane, next, record_set[record]);
+    else prepare_set(lane, record_set[record]);
+    lane = next;
+    wrong.delete();
+    for (int k = 0; k <= RELEASE_LAST; k++) begin
+      failures_before = failures;
+      length = ((k + lane) % 2 == 0) ? 8 : 9 + ((k + lane) / 2) % 12;
+      push_legal_gap(lane, 24);
+      start = next_edge(lane);
+      begin_sector(lane, MODE_NONE, 0, RELEASE_STEPS, 0, 0, id);
+      push_filler(lane, RELEASE_STEPS, id);
+      reset_edge = start + k - length - 1;
+      if (cycle >= reset_edge) fail("testbench: no room for rst_n ahead of the sector");
+      wait_until(reset_edge);
+      core_reset_pulse(length);
+
+      send_record(lane, record, 1, id);
+      wait_drained();
+      check_core_registers(1, $sformatf("after rst_n of %0d edges released at step %0d on lane %0d", length, k, lane));
+      if (failures != failures_before) wrong.push_back(k);
+    end
+    if (wrong.size() == 0) note($sformatf("lane %0d: rst_n released at each of steps 0 to %0d, no step taken", lane,
+                                          RELEASE_LAST));
+    else note($sformatf("lane %0d: rst_n released at %0d of steps 0 to %0d went wrong, from step %0d to step %0d",
+                        lane, wrong.size(), RELEASE_LAST, wrong[0], wrong[wrong.size() - 1]));
+  end
+endtask
+
 // Core reset alone
 task automatic run_rst_core();
   int          lane;
@@ -451,6 +497,7 @@ task automatic run_rst_core();
   int          short_record;
   int          long_record;
   int          noisy;
+  int          set_record;
   int          id;
   longint      reset_edge;
   longint      start;
@@ -554,48 +601,104 @@ task automatic run_rst_core();
   check_core_registers(1, "after a long core reset");
   send_record(lane, short_record, 1, id);
   wait_drained();
-  check_core_registers(1, "at the end");
+  check_core_registers(1, "after a sector that followed a long core reset");
+
+  // Released inside a sector on every lane, then a sector of set 1
+  set_record = -1;
+  for (int r = first; r < first + count; r++)
+    if (record_set[r] == 1 && (set_record < 0 || record_length[r] < record_length[set_record])) set_record = r;
+  if (set_record < 0) fail("short.mem has no sector of set 1");
+  else release_inside_sector(lane, set_record);
 endtask
 
-// A write with s_axi_aresetn low at the aclk edge that would raise bvalid,
-// or with late set, low from the edge after it. The valids stay high into
-// the reset, because the write could not be accepted at that edge otherwise.
-task automatic write_meets_reset(logic [11:0] address, logic [31:0] data, logic [3:0] strobe, bit late,
-                                 int idle = 0);
+// A transfer presented to the idle slave, whose ready pulse rises at aclk
+// edge A0, meets s_axi_aresetn low for four aclk edges from A0 + offset. The
+// valids stay high into the first edge in reset, or up to the handshake at
+// A0 + 1, because the transfer could not be accepted at that edge otherwise.
+// Only a write whose handshake edge A0 + 1 is out of reset (offset 2 or
+// more) takes effect.
+task automatic transfer_meets_reset(bit write, logic [11:0] address, logic [31:0] data, logic [3:0] strobe,
+                                    int offset, int idle = 0);
   int aw_before;
-  int waited;
+  int ar_before;
+  int low_edges;
+  bit accepted;
 
   axi_wait_idle();
   aw_before = aw_count;
+  ar_before = ar_count;
   if (!aclk_tick) @(tick);
   repeat (idle) wait_aclk();
-  s_axi_awaddr = address;
-  s_axi_wdata = data;
-  s_axi_wstrb = strobe;
-  s_axi_bready = 1'b1;
-  s_axi_awvalid = 1'b1;
-  s_axi_wvalid = 1'b1;
-  waited = 0;
-  do begin
-    wait_aclk();
-    if (++waited > AXI_TIMEOUT) axi_abort($sformatf("write to %h", address));
-  end while (!s_axi_awready);
 
-  if (!late) s_axi_aresetn = 1'b0;
-  wait_aclk();
-  s_axi_awvalid = 1'b0;
-  s_axi_wvalid = 1'b0;
-  s_axi_aresetn = 1'b0;
-  repeat (4) wait_aclk();
+  low_edges = 0;
+  for (int e = (offset < 0) ? offset : 0; low_edges < 4; e++) begin
+    if (e == offset) s_axi_aresetn = 1'b0;
+    if (e == 0) begin
+      if (write) begin
+        s_axi_awaddr = address;
+        s_axi_wdata = data;
+        s_axi_wstrb = strobe;
+        s_axi_bready = 1'b1;
+        s_axi_awvalid = 1'b1;
+        s_axi_wvalid = 1'b1;
+      end else begin
+        s_axi_araddr = address;
+        s_axi_rready = 1'b1;
+        s_axi_arvalid = 1'b1;
+      end
+    end
+    wait_aclk();
+    if (e == 0 && s_axi_aresetn && !(write ? s_axi_awready : s_axi_arready))
+      fail($sformatf("testbench: the slave did not take the transfer to %h at once", address));
+    if (!s_axi_aresetn || e == 1) begin
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      s_axi_arvalid = 1'b0;
+    end
+    if (!s_axi_aresetn) low_edges++;
+  end
   s_axi_aresetn = 1'b1;
-  if (late && aw_count == aw_before)
-    fail($sformatf("write to %h not accepted one aclk edge ahead of s_axi_aresetn", address));
-  if (!late && aw_count != aw_before)
-    fail($sformatf("write to %h accepted with s_axi_aresetn low at its bvalid edge", address));
+
+  accepted = write ? aw_count != aw_before : ar_count != ar_before;
+  if (accepted != (offset >= 2))
+    fail($sformatf("%s %h %s with s_axi_aresetn low from its ready edge + %0d",
+                   write ? "write to" : "read of", address, accepted ? "accepted" : "not accepted", offset));
   ctrl_enable = 0;
   ctrl_lane = 0;
   ctrl_set = 0;
   ctrl_settle_edge = cycle + 16;
+endtask
+
+// PRED writes and reads cut by s_axi_aresetn around the ready edge. A cut
+// write must leave the SRAM word as it was, and a cut read must leave the
+// word and the slave as they were.
+task automatic pred_meets_reset(int set);
+  int          indices [4];
+  int          index;
+  logic [11:0] address;
+  logic [31:0] old_word;
+  logic [31:0] new_word;
+
+  indices = '{142, 0, 255, 2 * nctx * set + 1};
+  foreach (indices[i]) begin
+    index = indices[i];
+    address = ADDR_PRED + 12'(4 * index);
+    if (!pred_known[index]) pred_write(index, 32'h6D00_0000 | 32'(index));
+    old_word = pred_shadow[index];
+    for (int offset = -1; offset <= 2; offset++) begin
+      new_word = ~old_word ^ {16'h0, 8'(index), 8'(offset + 1)};
+      transfer_meets_reset(1, address, new_word, 4'b1111, offset, i);
+      if (offset >= 2) pred_shadow[index] = new_word;
+      read_check(address, pred_shadow[index], 32'hFFFF_FFFF, OKAY,
+                 $sformatf("after a write cut by s_axi_aresetn from its ready edge + %0d", offset));
+      if (pred_shadow[index] != old_word) pred_write(index, old_word);
+    end
+    for (int offset = -1; offset <= 3; offset++) begin
+      transfer_meets_reset(0, address, 32'd0, 4'd0, offset, i);
+      read_check(address, old_word, 32'hFFFF_FFFF, OKAY,
+                 $sformatf("after a read cut by s_axi_aresetn from its ready edge + %0d", offset));
+    end
+  end
 endtask
 
 // A sector of several windows whose bank is still invalid at its check, while
@@ -804,9 +907,10 @@ task automatic run_rst_axi();
     check_core_registers(1, $sformatf("after s_axi_aresetn %0d edges into a noisy sector", decode_offsets[i]));
   end
 
-  // Writes whose bvalid edge meets s_axi_aresetn. A complete W1C of the same
-  // bit goes first, because a cut write that acted with the mask of an older
-  // W1C would otherwise clear nothing that is set.
+  // Writes that meet s_axi_aresetn before their ready edge, at it, and at
+  // their bvalid edge. A complete W1C of the same bit goes first, because a
+  // cut write that acted with the mask of an older W1C would otherwise clear
+  // nothing that is set.
   clear_sticky(ERR_NOSTART);
   push_legal_gap(lane, 1);
   push_lone_step(lane);
@@ -815,15 +919,20 @@ task automatic run_rst_axi();
   wait_queue_empty(lane);
   wait_cycles(10);
   check_core_registers(1, "before a W1C cut by s_axi_aresetn");
-  for (int idle = 0; idle < 4; idle++) begin
-    write_meets_reset(ADDR_STATUS, {19'd0, ERR_NOSTART, 8'd0}, 4'b0010, 0, idle);
-    check_core_registers(1, $sformatf("after a W1C cut by s_axi_aresetn, %0d aclk cycles late", idle));
-    write_meets_reset(ADDR_CTRL, 32'h0000_0531, 4'b1111, 0, idle);
-    read_check(ADDR_CTRL, 32'd0, 32'hFFFF_FFFF, OKAY, "after a write cut by s_axi_aresetn");
-  end
-  write_meets_reset(ADDR_STATUS, {19'd0, ERR_NOSTART, 8'd0}, 4'b0010, 1);
+  for (int offset = -1; offset <= 1; offset++)
+    for (int idle = 0; idle < 4; idle++) begin
+      transfer_meets_reset(1, ADDR_STATUS, {19'd0, ERR_NOSTART, 8'd0}, 4'b0010, offset, idle);
+      check_core_registers(1, $sformatf("after a W1C cut by s_axi_aresetn from its ready edge + %0d, %0d cycles late",
+                                        offset, idle));
+      transfer_meets_reset(1, ADDR_CTRL, 32'h0000_0531, 4'b1111, offset, idle);
+      read_check(ADDR_CTRL, 32'd0, 32'hFFFF_FFFF, OKAY, "after a write cut by s_axi_aresetn");
+    end
+  transfer_meets_reset(1, ADDR_STATUS, {19'd0, ERR_NOSTART, 8'd0}, 4'b0010, 2);
   exp_sticky &= ~ERR_NOSTART;
   check_core_registers(1, "after a W1C one aclk edge ahead of s_axi_aresetn");
+
+  // PRED transfers cut the same way
+  pred_meets_reset(record_set[noisy]);
 
   // An error raised again after one or two W1C writes survives the next reset
   for (int writes = 1; writes <= 2; writes++) begin
@@ -841,18 +950,18 @@ task automatic run_rst_axi();
     axi_reset_pulse(4);
   end
 
-  // FLUSH during output, cut by the reset and then one edge ahead of it
-  for (int late = 0; late < 2; late++) begin
+  // FLUSH during output, cut by the reset around its ready edge and then
+  // one edge ahead of it
+  for (int offset = -1; offset <= 2; offset++) begin
     ctrl_write(1, lane, record_set[noisy]);
     push_legal_gap(lane, 1);
     push_record(lane, noisy, MODE_EXPECT, id);
     exp_sector_count++;
     wait_until(sector_t0[id] + LLR_DELAY + 20);
-    write_meets_reset(ADDR_CTRL, ctrl_value() | 32'h0001_0000, 4'b1111, late);
+    transfer_meets_reset(1, ADDR_CTRL, ctrl_value() | 32'h0001_0000, 4'b1111, offset);
     ctrl_write(1, lane, record_set[noisy]);
     wait_drained();
-    check_core_registers(1, late ? "after a FLUSH one aclk edge ahead of s_axi_aresetn"
-                                 : "after a FLUSH cut by s_axi_aresetn");
+    check_core_registers(1, $sformatf("after a FLUSH with s_axi_aresetn from its ready edge + %0d", offset));
   end
   send_record(lane, noisy, 1, id);
   wait_drained();
@@ -870,12 +979,32 @@ task automatic run_rst_both();
   longint reset_edge;
   longint start;
   int     length;
+  int     first_record;
 
+  // The pass-through has no reset, so its first outputs show the power-up
+  // state: zero unless the run randomises the flops (+verilator+rand+reset+2).
+  note($sformatf("lane_o_y0 %h and lane_o_y1 %h as powered up", lane_o_y0, lane_o_y1));
   start_run(8);
   load_case("short", first);
   count = case_count["short"];
   lane = 3;
   background_except(lane);
+
+  // The first window start since power-up, with set 0, meets every flop
+  // without a reset as it powered up
+  first_record = -1;
+  for (int r = first; r < first + count; r++)
+    if (record_set[r] == 0 && record_length[r] <= 100) first_record = r;
+  if (first_record < 0) fail("short.mem has no sector of set 0 and 100 steps or fewer");
+  else begin
+    load_set(0);
+    ctrl_write(1, lane, 0);
+    push_legal_gap(lane, $urandom_range(300, 4));
+    push_record(lane, first_record, MODE_EXPECT, id);
+    exp_sector_count++;
+    wait_drained();
+    check_core_registers(1, "after the first sector since power-up");
+  end
   load_sets(first, count);
   short_record = shortest_record(first, count);
   long_record = longest_record(first, count);

@@ -3,7 +3,10 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/../.."
-build_dir=build/tb
+nctx=${NCTX:-4}
+tb_dir=${TB_DIR:-tb}
+build_dir=${BUILD_DIR:-build/tb}
+jobs=${JOBS:-4}
 mkdir -p "$build_dir/log"
 
 runs=(
@@ -14,7 +17,7 @@ runs=(
   "protocol:+test=protocol"
   "rst_core:+test=rst_core"
   "rst_axi:+test=rst_axi"
-  "rst_both:+test=rst_both"
+  "rst_both:+test=rst_both +verilator+rand+reset+2 +verilator+seed+44"
   "flush:+test=flush"
   "axi:+test=axi"
   "highsnr:+test=highsnr"
@@ -23,6 +26,21 @@ runs=(
 
 # Build
 rtl_dir=${RTL_DIR:-rtl}
+
+# The bench reads NCTX from CONFIG and sets no parameter of the design, so
+# the other size is built from a copy of the RTL with the default changed.
+if [[ "$nctx" != 4 ]]; then
+  copy="$build_dir/rtl_nctx$nctx"
+  rm -rf "$copy"
+  cp -r "$rtl_dir" "$copy"
+  sed -i "s/parameter int NCTX = 4\b/parameter int NCTX = $nctx/" "$copy/moorhen_det.sv"
+  grep -q "parameter int NCTX = $nctx\b" "$copy/moorhen_det.sv" || {
+    echo "no NCTX default found in $rtl_dir/moorhen_det.sv"
+    exit 1
+  }
+  rtl_dir=$copy
+fi
+
 sources=()
 if [[ -f "$rtl_dir/det_pkg.sv" ]]; then
   sources+=("$rtl_dir/det_pkg.sv")
@@ -30,7 +48,7 @@ fi
 for file in "$rtl_dir"/*.sv; do
   [[ "$file" == "$rtl_dir/det_pkg.sv" ]] || sources+=("$file")
 done
-for file in tb/models/*.sv; do
+for file in "$tb_dir"/models/*.sv; do
   if [[ -e "$file" ]]; then sources+=("$file"); fi
 done
 
@@ -38,10 +56,12 @@ done
 if [[ -f tests/smoke/icg_model.sv ]]; then
   sources+=(tests/smoke/icg_model.sv)
 fi
-sources+=(tb/moorhen_det_tb.sv)
+sources+=("$tb_dir/moorhen_det_tb.sv")
 
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
-  --top-module moorhen_det_tb -Itb -Mdir "$build_dir/obj" -o moorhen_det_tb \
+# X handling as in the sign-off build, so that +verilator+rand+reset+2 on a
+# run starts every flop without a reset from a random value
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$jobs" \
+  --x-initial unique --x-assign unique --top-module moorhen_det_tb -I"$tb_dir" -Mdir "$build_dir/obj" -o moorhen_det_tb \
   "${sources[@]}" > "$build_dir/log/build.log" 2>&1 || {
   tail -n 30 "$build_dir/log/build.log"
   echo "build failed, see $build_dir/log/build.log"
