@@ -201,9 +201,11 @@ check-placement:
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/check_placement.tcl \
 		RUN_LOG_NAME_STEM=check_placement MOORHEN_ODB=$(ODB) MOORHEN_FIXED_ONLY=$(FIXED_ONLY) run
 
+BUMP_X ?= 5
+
 ir:
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/scripts/ir_estimate.tcl \
-		RUN_LOG_NAME_STEM=ir_estimate MOORHEN_ODB=$(ODB) run
+		RUN_LOG_NAME_STEM=ir_estimate MOORHEN_ODB=$(ODB) MOORHEN_BUMP_X=$(BUMP_X) run
 
 # The drop check of the sign-off at other offsets of the bump grid against
 # the die: one 50 um period in eight steps, which holds the offsets of the

@@ -67,7 +67,9 @@ set limit_pct 3.0
 set over {}
 set report [open $out_dir/ir_summary.txt w]
 puts $report [format "%-4s %-5s %6s %9s %9s %7s" net corner bumps "supply V" "drop mV" "drop %"]
-foreach {net x_start y_start} [list VDD 5000 25000 VSS 30000 50000] {
+# MOORHEN_BUMP_X moves the grid along x (um of a VDD bump, VSS 25 um east).
+set bump_x [expr {round(1000 * $::env(MOORHEN_BUMP_X)) % $bump_pitch}]
+foreach {net x_start y_start} [list VDD $bump_x 25000 VSS [expr {($bump_x + 25000) % $bump_pitch}] 50000] {
   set sites [bump_sites $block $net $x_start $y_start $bump_pitch]
   foreach corner {slow fast} {
     set volts [dict get $supply $corner]
