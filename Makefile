@@ -111,7 +111,7 @@ signoff:
 # $(1) configuration, $(2) output folder, $(3) more options. The verdict is
 # the last line of the run.
 signoff_verdict = signoff run $(1) -j $(SIGNOFF_CORES) --out $(2) $(3) 2>&1 | tee $(2).log; \
-	tail -n 1 $(2).log | grep -qx 'SIGNOFF PASS' || { echo "signoff: $(1) did not pass"; status=1; }
+	tail -n 1 $(2).log | grep -q '^SIGNOFF PASS ' || { echo "signoff: $(1) did not pass"; status=1; }
 
 signoff-base:
 	$(MAKE) --no-print-directory eco

@@ -77,11 +77,13 @@ argument, and model tests by their pytest name in ``tests/test_model.py``.
        lane.
      - Medium
      - The stored ``valid`` is qualified by the framing state. After reset
-       the framing is in ``WAIT_LOW``. ``CTRL`` fields act whenever no
-       sector is being captured.
-     - ``protocol`` (valid gap mid-window), ``rst_core`` (release
-       mid-sector), ``lanes`` (lane change while the old lane is quiet and
-       while it is busy).
+       the framing is in ``WAIT_LOW``, and only a step sampled on the
+       selected lane after the reset can end it. ``CTRL`` fields act
+       whenever no sector is being captured.
+     - ``protocol`` (valid gap mid-window), ``rst_core`` (release at each
+       step from 0 to 67 of a sector, the window start at 64 included, on
+       each of the four lanes), ``lanes`` (lane change while the old lane is
+       quiet and while it is busy).
    * - 7
      - At 16 contexts a set is 32 words, so 16 sets need 512 words of a
        256-word SRAM, and the load misses a 64-cycle deadline.
