@@ -54,6 +54,10 @@ done
   for file in "${inputs[@]}"; do
     case $file in
       *.mk) hash=$(sed -e '/^[[:space:]]*#/d' -e '/^[[:space:]]*$/d' "$file" | sha256sum) ;;
+      # The bench's part of a design file is read by sign-off alone, so a new
+      # test does not build the block again.
+      design.json | */design.json)
+        hash=$(python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); design.pop("bench", None); print(json.dumps(design, sort_keys=True))' "$file" | sha256sum) ;;
       *) hash=$(sha256sum < "$file") ;;
     esac
     echo "${hash%% *}  $file"

@@ -184,6 +184,24 @@ rtl=$(cd "$scratch/second" && python3 -c 'import json; print(json.load(open("des
 echo "// Edited" >> "$scratch/second/$rtl"
 check "RTL file ($rtl)" "$all" "$scratch/second" finish
 
+# The bench's part of design.json is no flow input, the rest is
+edit_design() {
+  python3 - "$scratch/second/design.json" "$1" <<'EOF'
+import json, sys
+path, change = sys.argv[1:]
+design = json.load(open(path))
+if change == "bench":
+    design["bench"]["plusargs"].append("+test=extra")
+else:
+    design["defines"] = {"EXTRA": 1}
+json.dump(design, open(path, "w"), indent=2)
+EOF
+}
+edit_design bench
+check "bench in design.json" "" "$scratch/second" finish
+edit_design defines
+check "defines in design.json" "$all" "$scratch/second" finish
+
 sed -i 's/^export ABC_AREA = 0$/export ABC_AREA = 1/' "$scratch/second/flow/config/synth.mk"
 check "synthesis setting" "$all" "$scratch/second" finish
 check "make command line" "$all" "$scratch/second" finish DONT_USE='*x1p*_ASAP7*'
