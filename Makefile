@@ -102,6 +102,11 @@ SIGNOFF_FULL = $(CURDIR)/build/signoff_full
 SIGNOFF_LLR_CLIP = $(CURDIR)/build/signoff_llr_clip
 SIGNOFF_CORES ?= 8
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the figures. Both runs write the file, so record only while the two blocks'
+# runs end apart, as when the clip ECO runs first.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff-base signoff-llr-clip
 
 signoff:
@@ -110,7 +115,7 @@ signoff:
 
 # $(1) configuration, $(2) output folder, $(3) more options. The verdict is
 # the last line of the run.
-signoff_verdict = signoff run $(1) -j $(SIGNOFF_CORES) --out $(2) $(3) 2>&1 | tee $(2).log; \
+signoff_verdict = signoff run $(1) -j $(SIGNOFF_CORES) --out $(2) $(3) $(SIGNOFF_FLAGS) 2>&1 | tee $(2).log; \
 	tail -n 1 $(2).log | grep -q '^SIGNOFF PASS ' || { echo "signoff: $(1) did not pass"; status=1; }
 
 signoff-base:
