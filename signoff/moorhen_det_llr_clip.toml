@@ -55,425 +55,446 @@ except = [
   "u_llr.first_3*",
   "u_llr.first_4*",
   "u_llr.held_level*",
-  # 418 gates of the old D cones that drive nothing once the changed registers take their new cones (placement)
-  "_133119_",
-  "_133120_",
-  "_133121_",
-  "_133122_",
-  "_133123_",
-  "_133124_",
-  "_133125_",
-  "_133126_",
-  "_133128_",
-  "_133129_",
-  "_133130_",
-  "_133131_",
-  "_133132_",
-  "_133134_",
-  "_133135_",
-  "_133136_",
-  "_133137_",
-  "_133138_",
-  "_133139_",
-  "_133140_",
-  "_133144_",
-  "_133145_",
-  "_133147_",
-  "_133148_",
-  "_133149_",
-  "_150717_",
-  "_150718_",
-  "_150719_",
-  "_150720_",
-  "_150721_",
-  "_150722_",
-  "_150723_",
-  "_150724_",
-  "_150725_",
-  "_150726_",
-  "_150727_",
-  "_150728_",
-  "_150729_",
-  "_150730_",
-  "_150731_",
-  "_150732_",
-  "_150733_",
-  "_150734_",
-  "_150735_",
-  "_150736_",
-  "_150738_",
-  "_150741_",
-  "_150744_",
-  "_150745_",
-  "_150746_",
-  "_150747_",
-  "_150748_",
-  "_150749_",
-  "_150750_",
-  "_150751_",
-  "_150752_",
-  "_150753_",
-  "_150754_",
-  "_150755_",
-  "_150756_",
-  "_150757_",
-  "_150758_",
-  "_150759_",
-  "_150760_",
-  "_150761_",
-  "_150762_",
-  "_150763_",
-  "_150764_",
-  "_150765_",
-  "_150766_",
-  "_150767_",
-  "_150768_",
-  "_150769_",
-  "_150770_",
-  "_150771_",
-  "_150772_",
-  "_150773_",
-  "_150774_",
-  "_150775_",
-  "_150776_",
-  "_150777_",
-  "_150778_",
-  "_150779_",
-  "_150780_",
-  "_150781_",
-  "_150782_",
-  "_150783_",
-  "_150784_",
-  "_150785_",
-  "_150786_",
-  "_150787_",
-  "_150788_",
-  "_150789_",
-  "_150790_",
-  "_150791_",
-  "_150792_",
-  "_150793_",
-  "_150794_",
-  "_150795_",
-  "_150796_",
-  "_150797_",
-  "_150798_",
-  "_150799_",
-  "_150800_",
-  "_150801_",
-  "_150802_",
-  "_150803_",
-  "_150804_",
-  "_150805_",
-  "_150806_",
-  "_150807_",
-  "_150809_",
-  "_150810_",
-  "_150811_",
-  "_150812_",
-  "_150813_",
-  "_150814_",
-  "_150815_",
-  "_150816_",
-  "_150817_",
-  "_150818_",
-  "_150819_",
-  "_150820_",
-  "_150821_",
-  "_150822_",
-  "_150823_",
-  "_150824_",
-  "_150825_",
-  "_150826_",
-  "_150827_",
-  "_150828_",
-  "_150829_",
-  "_150830_",
-  "_150831_",
-  "_150832_",
-  "_150833_",
-  "_150834_",
-  "_150835_",
-  "_150836_",
-  "_150837_",
-  "_150838_",
-  "_150839_",
-  "_150840_",
-  "_150841_",
-  "_150842_",
-  "_150843_",
-  "_150844_",
-  "_150845_",
-  "_150846_",
-  "_150847_",
-  "_150848_",
-  "_150849_",
-  "_150850_",
-  "_150851_",
-  "_150852_",
-  "_150853_",
-  "_150854_",
-  "_150855_",
-  "_150856_",
-  "_150857_",
-  "_150858_",
-  "_150859_",
-  "_150860_",
-  "_150861_",
-  "_150862_",
-  "_150863_",
-  "_150864_",
-  "_150865_",
-  "_150866_",
-  "_150867_",
-  "_150868_",
-  "_150871_",
-  "_150872_",
-  "_150873_",
-  "_150874_",
-  "_150875_",
-  "_150876_",
-  "_150877_",
-  "_150878_",
-  "_150879_",
-  "_150880_",
-  "_150881_",
-  "_150882_",
-  "_150883_",
-  "_150884_",
-  "_150885_",
-  "_150886_",
-  "_150887_",
-  "_150888_",
-  "_150889_",
-  "_150890_",
-  "_150891_",
-  "_150892_",
-  "_150893_",
-  "_150894_",
-  "_150895_",
-  "_150896_",
-  "_150897_",
-  "_150898_",
-  "_150899_",
-  "_150900_",
-  "_150901_",
-  "_150902_",
-  "_150903_",
-  "_150904_",
-  "_150905_",
-  "_150906_",
-  "_150907_",
-  "_150908_",
-  "_150909_",
-  "_150910_",
-  "_150911_",
-  "_150912_",
-  "_150914_",
-  "_150915_",
-  "_150916_",
-  "_150918_",
-  "_150919_",
-  "_150920_",
-  "_150921_",
-  "_150922_",
-  "_150923_",
-  "_150924_",
-  "_150925_",
-  "_150926_",
-  "_150927_",
-  "_150928_",
-  "_150929_",
-  "_150930_",
-  "_150931_",
-  "_150932_",
-  "_150933_",
-  "_150934_",
-  "_150935_",
-  "_150936_",
-  "_150937_",
-  "_150938_",
-  "_150939_",
-  "_150940_",
-  "_150941_",
-  "_150942_",
-  "_150943_",
-  "_150944_",
-  "_150946_",
-  "_150948_",
-  "_150949_",
-  "_150950_",
-  "_150951_",
-  "_150952_",
-  "_150953_",
-  "_150954_",
-  "_150955_",
-  "_150956_",
-  "_150957_",
-  "_150958_",
-  "_150959_",
-  "_150960_",
-  "_150961_",
-  "_150962_",
-  "_150963_",
-  "_150964_",
-  "_150965_",
-  "_150966_",
-  "_150967_",
-  "_150968_",
-  "_150969_",
-  "_150970_",
-  "_150971_",
-  "_150972_",
-  "_150973_",
-  "_150974_",
-  "_150975_",
-  "_150976_",
-  "_150977_",
-  "_150978_",
-  "_150980_",
-  "_150981_",
-  "_150982_",
-  "_150983_",
-  "_150984_",
-  "_150985_",
-  "_150986_",
-  "_150987_",
-  "_150988_",
-  "_150989_",
-  "_150990_",
-  "_150991_",
-  "_150992_",
-  "_150993_",
-  "_150994_",
-  "_150995_",
-  "_150996_",
-  "_150997_",
-  "_150998_",
-  "_150999_",
-  "_151000_",
-  "_151001_",
-  "_151002_",
-  "_151003_",
-  "_151004_",
-  "_151005_",
-  "_151006_",
-  "_151007_",
-  "_151008_",
-  "_151009_",
-  "_151010_",
-  "_151011_",
-  "_151012_",
-  "_151013_",
-  "_151014_",
-  "_151015_",
-  "_151016_",
-  "_151017_",
-  "_151018_",
-  "_151019_",
-  "_151020_",
-  "_151021_",
-  "_151022_",
-  "_151023_",
-  "_151024_",
-  "_151025_",
-  "_151026_",
-  "_151027_",
-  "_151028_",
-  "_151029_",
-  "_151030_",
-  "_151031_",
-  "_151032_",
-  "_151033_",
-  "_151034_",
-  "_151035_",
-  "_151036_",
-  "_151037_",
-  "_151038_",
-  "_151039_",
-  "_151040_",
-  "_151041_",
-  "_151042_",
-  "_151043_",
-  "_151044_",
-  "_151045_",
-  "_151046_",
-  "_151047_",
-  "_151048_",
-  "_151049_",
-  "_151050_",
-  "_151051_",
-  "_151052_",
-  "_151053_",
-  "_151054_",
-  "_151055_",
-  "_151056_",
-  "_151057_",
-  "_151058_",
-  "_151059_",
-  "_151060_",
-  "_151061_",
-  "_151062_",
-  "_151063_",
-  "_151064_",
-  "_151065_",
-  "_151066_",
-  "_151067_",
-  "_151068_",
-  "_151069_",
-  "_151070_",
-  "_151071_",
-  "_151072_",
-  "_151073_",
-  "_151074_",
-  "_151075_",
-  "_151076_",
-  "_151077_",
-  "_151078_",
-  "_151079_",
-  "_151080_",
-  "_151081_",
-  "_151082_",
-  "_151083_",
-  "_151084_",
-  "_151085_",
-  "_151086_",
-  "_151087_",
-  "_151488_",
-  "_151492_",
-  "_151716_",
-  "_151717_",
-  "_151718_",
-  "_151719_",
-  "_151720_",
-  "_151721_",
-  "_151722_",
-  "_151723_",
-  "_151724_",
-  "_151725_",
-  "_151726_",
-  "_151727_",
-  "_151818_",
-  "_151819_",
-  "_151820_",
-  "_151821_",
-  "_152056_",
-  "_152057_",
-  "_152058_",
-  "_152059_",
-  "_152060_",
-  "_152061_",
-  "_152062_",
-  "_152063_",
-  "_152064_",
-  "_152065_",
-  "_152516_",
-  "_152517_",
-  "_152518_",
-  "place13674",
-  "place13995",
-  "place14425",
-  "place14426",
+  # 439 gates of the old D cones that drive nothing once the changed registers take their new cones (placement)
+  "_134153_",
+  "_134154_",
+  "_134155_",
+  "_134156_",
+  "_134157_",
+  "_134158_",
+  "_134159_",
+  "_134160_",
+  "_134161_",
+  "_134162_",
+  "_134163_",
+  "_134164_",
+  "_134165_",
+  "_134167_",
+  "_134168_",
+  "_134169_",
+  "_134170_",
+  "_134171_",
+  "_134172_",
+  "_134173_",
+  "_134174_",
+  "_134176_",
+  "_134177_",
+  "_134178_",
+  "_134179_",
+  "_151088_",
+  "_151091_",
+  "_151092_",
+  "_151093_",
+  "_151094_",
+  "_151095_",
+  "_151096_",
+  "_151097_",
+  "_151098_",
+  "_151099_",
+  "_151100_",
+  "_151101_",
+  "_151102_",
+  "_151103_",
+  "_151104_",
+  "_151105_",
+  "_151106_",
+  "_151107_",
+  "_151109_",
+  "_151110_",
+  "_151111_",
+  "_151112_",
+  "_151113_",
+  "_151114_",
+  "_151115_",
+  "_151116_",
+  "_151117_",
+  "_151118_",
+  "_151119_",
+  "_151120_",
+  "_151121_",
+  "_151122_",
+  "_151123_",
+  "_151124_",
+  "_151125_",
+  "_151126_",
+  "_151127_",
+  "_151128_",
+  "_151129_",
+  "_151130_",
+  "_151131_",
+  "_151132_",
+  "_151133_",
+  "_151134_",
+  "_151135_",
+  "_151136_",
+  "_151137_",
+  "_151138_",
+  "_151139_",
+  "_151140_",
+  "_151141_",
+  "_151142_",
+  "_151143_",
+  "_151144_",
+  "_151145_",
+  "_151146_",
+  "_151147_",
+  "_151148_",
+  "_151149_",
+  "_151150_",
+  "_151151_",
+  "_151152_",
+  "_151153_",
+  "_151155_",
+  "_151156_",
+  "_151157_",
+  "_151158_",
+  "_151159_",
+  "_151160_",
+  "_151161_",
+  "_151162_",
+  "_151163_",
+  "_151164_",
+  "_151165_",
+  "_151166_",
+  "_151167_",
+  "_151168_",
+  "_151169_",
+  "_151170_",
+  "_151171_",
+  "_151172_",
+  "_151173_",
+  "_151174_",
+  "_151175_",
+  "_151176_",
+  "_151177_",
+  "_151178_",
+  "_151179_",
+  "_151180_",
+  "_151181_",
+  "_151182_",
+  "_151183_",
+  "_151184_",
+  "_151185_",
+  "_151186_",
+  "_151187_",
+  "_151188_",
+  "_151189_",
+  "_151190_",
+  "_151191_",
+  "_151192_",
+  "_151193_",
+  "_151194_",
+  "_151195_",
+  "_151196_",
+  "_151198_",
+  "_151199_",
+  "_151200_",
+  "_151201_",
+  "_151202_",
+  "_151203_",
+  "_151204_",
+  "_151205_",
+  "_151206_",
+  "_151207_",
+  "_151208_",
+  "_151209_",
+  "_151210_",
+  "_151211_",
+  "_151212_",
+  "_151213_",
+  "_151214_",
+  "_151215_",
+  "_151216_",
+  "_151217_",
+  "_151218_",
+  "_151219_",
+  "_151220_",
+  "_151221_",
+  "_151222_",
+  "_151223_",
+  "_151224_",
+  "_151225_",
+  "_151226_",
+  "_151227_",
+  "_151228_",
+  "_151229_",
+  "_151230_",
+  "_151231_",
+  "_151232_",
+  "_151233_",
+  "_151234_",
+  "_151235_",
+  "_151236_",
+  "_151237_",
+  "_151238_",
+  "_151239_",
+  "_151240_",
+  "_151241_",
+  "_151242_",
+  "_151243_",
+  "_151244_",
+  "_151245_",
+  "_151246_",
+  "_151247_",
+  "_151248_",
+  "_151249_",
+  "_151250_",
+  "_151251_",
+  "_151252_",
+  "_151253_",
+  "_151254_",
+  "_151255_",
+  "_151256_",
+  "_151257_",
+  "_151258_",
+  "_151259_",
+  "_151260_",
+  "_151261_",
+  "_151262_",
+  "_151263_",
+  "_151264_",
+  "_151265_",
+  "_151266_",
+  "_151267_",
+  "_151268_",
+  "_151269_",
+  "_151270_",
+  "_151271_",
+  "_151272_",
+  "_151273_",
+  "_151274_",
+  "_151275_",
+  "_151276_",
+  "_151277_",
+  "_151278_",
+  "_151279_",
+  "_151280_",
+  "_151281_",
+  "_151282_",
+  "_151283_",
+  "_151284_",
+  "_151285_",
+  "_151286_",
+  "_151692_",
+  "_151693_",
+  "_151695_",
+  "_151862_",
+  "_151863_",
+  "_151864_",
+  "_151866_",
+  "_151867_",
+  "_151868_",
+  "_151869_",
+  "_151870_",
+  "_151871_",
+  "_151872_",
+  "_151873_",
+  "_151874_",
+  "_151875_",
+  "_151876_",
+  "_151877_",
+  "_151878_",
+  "_151879_",
+  "_151880_",
+  "_151881_",
+  "_151882_",
+  "_151883_",
+  "_151885_",
+  "_151887_",
+  "_151888_",
+  "_151890_",
+  "_151891_",
+  "_151892_",
+  "_151893_",
+  "_151894_",
+  "_151895_",
+  "_151896_",
+  "_151898_",
+  "_151899_",
+  "_151900_",
+  "_151901_",
+  "_151902_",
+  "_151903_",
+  "_151904_",
+  "_151905_",
+  "_151906_",
+  "_151907_",
+  "_151908_",
+  "_151909_",
+  "_151910_",
+  "_151911_",
+  "_151912_",
+  "_151913_",
+  "_151914_",
+  "_151915_",
+  "_151916_",
+  "_151917_",
+  "_151918_",
+  "_151919_",
+  "_151920_",
+  "_151921_",
+  "_151922_",
+  "_151923_",
+  "_151924_",
+  "_151925_",
+  "_151926_",
+  "_151927_",
+  "_151928_",
+  "_151929_",
+  "_151930_",
+  "_151931_",
+  "_151932_",
+  "_151933_",
+  "_151934_",
+  "_151935_",
+  "_151936_",
+  "_151937_",
+  "_151938_",
+  "_151939_",
+  "_151940_",
+  "_151941_",
+  "_151942_",
+  "_151943_",
+  "_151944_",
+  "_151945_",
+  "_151946_",
+  "_151947_",
+  "_151948_",
+  "_151949_",
+  "_151950_",
+  "_151951_",
+  "_151953_",
+  "_151954_",
+  "_151955_",
+  "_151956_",
+  "_151957_",
+  "_151958_",
+  "_151959_",
+  "_151960_",
+  "_151961_",
+  "_151962_",
+  "_151963_",
+  "_151964_",
+  "_151965_",
+  "_151966_",
+  "_151967_",
+  "_151968_",
+  "_151969_",
+  "_151970_",
+  "_151971_",
+  "_151972_",
+  "_151973_",
+  "_151974_",
+  "_151975_",
+  "_151976_",
+  "_151977_",
+  "_151978_",
+  "_151979_",
+  "_151980_",
+  "_151981_",
+  "_151982_",
+  "_151983_",
+  "_151984_",
+  "_151985_",
+  "_151986_",
+  "_151987_",
+  "_151988_",
+  "_151989_",
+  "_151990_",
+  "_151991_",
+  "_151992_",
+  "_151993_",
+  "_151994_",
+  "_151995_",
+  "_151996_",
+  "_151997_",
+  "_151998_",
+  "_151999_",
+  "_152000_",
+  "_152001_",
+  "_152002_",
+  "_152003_",
+  "_152004_",
+  "_152005_",
+  "_152006_",
+  "_152007_",
+  "_152008_",
+  "_152009_",
+  "_152010_",
+  "_152011_",
+  "_152012_",
+  "_152013_",
+  "_152161_",
+  "_152162_",
+  "_152163_",
+  "_152398_",
+  "_152399_",
+  "_152400_",
+  "_152853_",
+  "_152854_",
+  "_152855_",
+  "_152899_",
+  "_152900_",
+  "_152901_",
+  "_152902_",
+  "_152903_",
+  "_152904_",
+  "_152905_",
+  "_152906_",
+  "_152907_",
+  "_152908_",
+  "_152909_",
+  "_152910_",
+  "_152911_",
+  "_152912_",
+  "_152913_",
+  "_152914_",
+  "_152915_",
+  "_152916_",
+  "_152917_",
+  "_152918_",
+  "_152919_",
+  "_152920_",
+  "_152921_",
+  "_152922_",
+  "_152923_",
+  "_152924_",
+  "_152925_",
+  "_152926_",
+  "_152927_",
+  "_152928_",
+  "_152929_",
+  "_152930_",
+  "_152931_",
+  "_152932_",
+  "_152933_",
+  "_152934_",
+  "_152935_",
+  "_152936_",
+  "_152937_",
+  "_152938_",
+  "_152939_",
+  "_152940_",
+  "_152943_",
+  "_152944_",
+  "_152945_",
+  "_152946_",
+  "_152947_",
+  "_152948_",
+  "_152949_",
+  "_152950_",
+  "_152951_",
+  "_152952_",
+  "_152953_",
+  "_152954_",
+  "_152955_",
+  "_152956_",
+  "_152957_",
+  "_152958_",
+  "place15482",
+  "place15546",
+  "place15962",
+  "place15963",
 ]
 # end of the except list
 
@@ -517,8 +538,8 @@ names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[
 reason = "the register map is word-addressed and address bits 1:0 are ignored (Moorhen-DET interface, Registers)"
 
 # ECO size
-# Cells added: the patch's 727 gates and 15 flops, and up to 38 buffers (5%)
-# of hold and slew repair. Cells removed: the 426 gates that the cone diff
+# Cells added: the patch's 760 gates and 15 flops, and up to 39 buffers (5%)
+# of hold and slew repair. Cells removed: the 447 gates that the cone diff
 # finds dead in the base netlist. Start cells are neither moved nor resized.
 # Nets rerouted: sign-off counted 1,662 on the block of the first (trial) ECO
 # run, every net whose wires changed, and 15% more covers the held nets that
@@ -526,11 +547,11 @@ reason = "the register map is word-addressed and address bits 1:0 are ignored (M
 # wires the hold and release of a round rewrote.
 [[goal]]
 figure = "cells_added"
-max = 780
+max = 814
 
 [[goal]]
 figure = "cells_removed"
-max = 426
+max = 447
 
 [[goal]]
 figure = "cells_resized"
