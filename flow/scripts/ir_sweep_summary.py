@@ -1,49 +1,49 @@
-# Table of the drop check's figures over the bump grid offsets of an ir-sweep run
+# Table of the drop check's results over the bump grid offsets of an ir-sweep run
 import json
 import pathlib
+import re
 import sys
 
+RAILS = ("VDD", "VSS")
 
-def find(node, key):
-    """Every value of key in a nested report."""
-    if isinstance(node, dict):
-        for name, value in node.items():
-            if name == key:
-                yield value
-            else:
-                yield from find(value, key)
-    elif isinstance(node, list):
-        for value in node:
-            yield from find(value, key)
+
+def rail_drops(report):
+    """Drop of each rail in % from the ir check's items, or None where one is missing."""
+    check = json.loads(report.read_text()).get("checks", {}).get("ir", {})
+    drops = {}
+    for item in check.get("items", []):
+        match = re.fullmatch(r"drop/(\w+)", item.get("name", ""))
+        value = re.match(r"\s*([0-9.]+) %.*?([0-9.]+) mV", item.get("text", ""))
+        if match and value:
+            drops[match.group(1)] = (float(value.group(1)), float(value.group(2)))
+    return drops if all(rail in drops for rail in RAILS) else None
 
 
 def main():
     sweep = pathlib.Path(sys.argv[1])
     limit = float(sys.argv[2])
-    rows = []
     failed = False
-    for config in sweep.glob("config_x*"):
-        if not (sweep / config.name[len("config_"):] / "report.json").is_file():
-            print(f"ir_sweep: no report for {config.name}")
-            failed = True
-    for report in sorted(sweep.glob("x*/report.json"), key=lambda path: float(path.parent.name[1:])):
-        figures = json.loads(report.read_text())
-        percent = [float(value) for value in find(figures, "ir_drop_pct") if isinstance(value, (int, float))]
-        millivolts = [float(value) for value in find(figures, "ir_drop_mv") if isinstance(value, (int, float))]
-        if not percent or not millivolts:
-            print(f"ir_sweep: {report} has no ir_drop_pct or ir_drop_mv")
+    rows = []
+    for config in sorted(sweep.glob("config_x*"), key=lambda path: float(path.name[len("config_x"):])):
+        offset = float(config.name[len("config_x"):])
+        report = sweep / config.name[len("config_"):] / "report.json"
+        drops = rail_drops(report) if report.is_file() else None
+        if drops is None:
+            print(f"ir_sweep: no drop of both rails in {report}")
             failed = True
             continue
-        rows.append((float(report.parent.name[1:]), max(percent), max(millivolts)))
+        rows.append((offset, drops))
     if not rows:
-        print(f"ir_sweep: no report under {sweep}")
+        print(f"ir_sweep: no configuration under {sweep}")
         sys.exit(1)
-    print(f"{'VDD bump x (um)':>16} {'drop %':>8} {'drop mV':>8}")
-    for offset, percent, millivolts in rows:
-        print(f"{offset:16.2f} {percent:8.2f} {millivolts:8.1f}")
-    worst = max(rows, key=lambda row: row[1])
-    print(f"worst: {worst[1]:.2f}% ({worst[2]:.1f} mV) with VDD bumps at x = {worst[0]:.2f} um, limit {limit}%")
-    if failed or worst[1] > limit:
+    print(f"{'VDD bump x (um)':>16} {'VDD %':>7} {'VDD mV':>7} {'VSS %':>7} {'VSS mV':>7}")
+    for offset, drops in rows:
+        print(f"{offset:16.2f} " + " ".join(f"{drops[rail][0]:7.2f} {drops[rail][1]:7.1f}" for rail in RAILS))
+    offset, drops = max(rows, key=lambda row: max(value[0] for value in row[1].values()))
+    rail = max(RAILS, key=lambda name: drops[name][0])
+    print(f"worst: {drops[rail][0]:.2f}% ({drops[rail][1]:.1f} mV) on {rail} with VDD bumps at x = {offset:.2f} um, "
+          f"limit {limit}%")
+    if failed or drops[rail][0] > limit:
         sys.exit(1)
 
 
