@@ -8,24 +8,29 @@ the top. Each instance decodes the lane that its ``CTRL.LANE_SEL`` selects.
 The lane pass-through is two registers deep, so a lane reaches the fourth
 instance's east edge eight ``clk`` edges after it enters the first one.
 
-The figures in these notes come from the block of release 1.1 (run 11's
-routed block after the ECO stage, flow run 13 on commit a5966f2, own scripts
-of run 14), which run 16 rebuilt stage by stage as the base block of release
-1.2, unless a section names another block. The base block is signed off
-(SIGNOFF PASS). The one own target still open, the clock insertion delay, is
-listed in the project README (*Moorhen-DET*, Status) and in the release
-notes.
+The figures in these notes come from the base block of release 1.2 as run
+21 laid it out (the flow and its ECO stage from commit 6a45396, sign-off and
+own scripts of the same run), unless a section names another block. The
+base block is signed off (SIGNOFF PASS). The one own target still open, the
+clock insertion delay, is listed in the project README (*Moorhen-DET*,
+Status) and in the release notes.
 
 Release 1.2's LLR clip block is an ECO on the base block. It keeps the
 base block's outline, pins, pin order, power grid and clock tree, which its
 sign-off checks as frozen, so the abutment and pin sections below hold for
 it unchanged. Its new flops hang on existing clock leaves, and its clock
-insertion at SS is 324.5 ps at the latest sink, with a skew of 40.9 ps. Its setup margin at SS is +0.3 ps and its hold margin at FF
-+3.3 ps, against +11.9 and +7.8 ps on the base block. Views of the LLR clip
-block are written by ``make handoff FLOW_VARIANT=llr_clip
-HANDOFF=build/handoff_llr_clip VIEWS=build/views_llr_clip``. Its Liberty,
-SDC and two-instance figures had not been measured when these notes were
-written, and the tables below are the base block's.
+insertion at SS is 325.3 ps at the latest sink, with a skew of 54.3 ps. Its
+setup margin at SS is +5.6 ps and its hold margin at FF +4.3 ps, against
++6.6 and +4.4 ps on the base block. Views of the LLR clip block are written
+by ``make handoff FLOW_VARIANT=llr_clip HANDOFF=build/handoff_llr_clip
+VIEWS=build/views_llr_clip``. Their Liberty views
+agree with the extracted block within 1.6 ps at SS and 1.1 ps at TT and FF,
+two abutted clip blocks close with 578.2 ps of setup and 203.0 ps of hold
+at SS and 92.4 ps of hold at FF, and its scan port figures differ from
+the base block's below by at most 1.3 ps. Its ``scan_en`` arcs against
+``clk`` are within 0.4 ps of the base block's. Five new ``aclk`` flops
+take ``scan_en``, so its arcs against ``aclk`` are setup 324.1, 237.4 and
+198.7 ps and hold 45.0, 34.6 and 29.8 ps at SS, TT and FF.
 
 Placement and abutment
 ----------------------
@@ -61,7 +66,7 @@ a blockage of another net, when any two other shapes across a seam come closer
 than their layer's largest spacing rule, when a supply strap that reaches the
 seam meets no strap of its net at the same offset, and when facing rows differ
 in orientation or site grid. It also checks that the LEF pins and labels match
-the GDS. On run 14 it passes with all 312 lane pins joined over the three
+the GDS. On run 21 it passes with all 312 lane pins joined over the three
 seams.
 
 Pin order
@@ -81,21 +86,38 @@ Clocks
 
 ``clk`` runs at 943 ps and ``aclk`` at 1886 ps. ``aclk`` must rise with every
 other rising edge of ``clk`` and come from the same source, because the paths
-between them are timed as synchronous. The top must balance its tree to the
+between them are timed as synchronous.
+
+At each instance the ``aclk`` pin may rise up to 15 ps before or after the
+``clk`` pin's matching edge, at every corner and with the top's own on-chip
+variation included. The paths between the clocks lie inside the block, from
+``CTRL``, the W1C and ``FLUSH`` strobes, the bank words, the load handshake
+and ``LLR_CLIP.LEVEL`` into the core, and from the core's status, counters
+and load request to the AXI side. Neither the Liberty views nor a
+two-instance report shows them to the top. The block's SDC adds the offset to the uncertainty of
+those paths in both directions and both modes: 43 ps for setup and 23 ps for
+hold, against 28 ps and 8 ps within one clock. A late ``aclk`` costs setup
+into ``clk`` and hold into ``aclk``, and an early one the reverse. The 15 ps
+covers branches of up to 150 ps that the top's ``clk`` and ``aclk`` trees do
+not share before the two pins, at the 5% on-chip variation of sign-off (one
+branch 7.5 ps late, the other 7.5 ps early). A top whose trees part earlier
+must match the branches closer than that.
+
+The top must balance its tree to the
 ``clk`` and ``aclk`` pins of all four instances, and treat each of those pins
 as a sink whose insertion delay is given below. The table gives the delay
-from the clock pin to the register and SRAM clock pins of run 13 (``make
+from the clock pin to the register and SRAM clock pins of run 21 (``make
 clock-report``, extracted parasitics).
 
 ======= ====== =========== ============ ===========
 Clock   Corner Minimum     Mean         Maximum
 ======= ====== =========== ============ ===========
-clk     SS     281.7 ps    299.8 ps     322.4 ps
-clk     TT     209.4 ps    224.1 ps     248.1 ps
-clk     FF     167.8 ps    181.7 ps     208.4 ps
-aclk    SS     301.3 ps    310.6 ps     319.0 ps
-aclk    TT     221.1 ps    228.7 ps     234.9 ps
-aclk    FF     173.8 ps    181.7 ps     186.6 ps
+clk     SS     270.7 ps    296.7 ps     324.9 ps
+clk     TT     205.2 ps    221.9 ps     245.2 ps
+clk     FF     167.8 ps    179.8 ps     200.3 ps
+aclk    SS     304.2 ps    308.3 ps     320.4 ps
+aclk    TT     223.2 ps    226.9 ps     236.4 ps
+aclk    FF     176.7 ps    180.0 ps     187.9 ps
 ======= ====== =========== ============ ===========
 
 In scan shift both clocks run at 5 ns.
@@ -128,18 +150,18 @@ the same budgets as plain port delays against the clock ports, one file for
 each mode and corner. The flow SDC refers each budget to the register nearest
 the mean, and the timer takes that register's late arrival for ``-max`` and
 its early arrival for ``-min``. Those arrivals are added to input delays and
-subtracted from output delays. For ``lane_i_*`` at SS that gives 330 + 300.8 =
-630.8 ps (``-max``) and 254.5 ps (``-min``). The arrivals of run 13:
+subtracted from output delays. For ``lane_i_*`` at SS that gives 330 + 298.7 =
+628.7 ps (``-max``) and 250.8 ps (``-min``). The arrivals of run 21:
 
 ======= ====== =========================== ==========================
 Mode    Corner ``clk`` early, late         ``aclk`` early, late
 ======= ====== =========================== ==========================
-func    SS     254.5 ps, 300.8 ps          267.4 ps, 310.4 ps
-func    TT     191.4 ps, 224.8 ps          199.4 ps, 227.6 ps
-func    FF     156.6 ps, 181.6 ps          158.3 ps, 181.5 ps
-shift   SS     254.8 ps, 296.6 ps          267.2 ps, 306.2 ps
-shift   TT     195.1 ps, 226.0 ps          199.1 ps, 227.2 ps
-shift   FF     163.3 ps, 188.7 ps          159.9 ps, 181.8 ps
+func    SS     250.8 ps, 298.7 ps          263.9 ps, 308.2 ps
+func    TT     188.8 ps, 223.0 ps          195.1 ps, 226.6 ps
+func    FF     155.0 ps, 179.5 ps          155.8 ps, 180.0 ps
+shift   SS     250.8 ps, 298.7 ps          263.9 ps, 308.2 ps
+shift   TT     188.8 ps, 223.0 ps          195.1 ps, 226.6 ps
+shift   FF     155.0 ps, 179.5 ps          155.8 ps, 180.0 ps
 ======= ====== =========================== ==========================
 
 Each file names its reference registers in its header. ``make handoff`` reads
@@ -170,7 +192,7 @@ Scan
 ``scan_en`` selects shift and opens every clock gate. Chain n runs from
 ``scan_in[n]`` to ``scan_out[n]``. Every flop is an SDFH, whose only output is
 QN, so the data is inverted once at each flop, and a chain with an odd length
-returns its input inverted. Chain lengths of run 13 (``make check-scan``):
+returns its input inverted. Chain lengths of run 21 (``make check-scan``):
 
 ======== ======= ============
 Chains   Clock   Flops each
@@ -184,9 +206,9 @@ clock of the chain at 5 ns. ``scan_in`` may arrive up to 2.0 ns after the mean
 clock arrival at the registers and must not change before it, and ``scan_out``
 leaves at most 3.0 ns after it (5.0 ns less the 2.0 ns output budget) and
 holds until it. The shift SDC of each corner gives these as plain port
-delays. At SS, for example, ``scan_in[0]`` gets an input delay of 2296.6 ps
-(``-max``) and 254.8 ps (``-min``) against the ``clk`` port, and
-``scan_out[0]`` an output delay of 1703.4 ps and -254.8 ps.
+delays. At SS, for example, ``scan_in[0]`` gets an input delay of 2298.7 ps
+(``-max``) and 250.8 ps (``-min``) against the ``clk`` port, and
+``scan_out[0]`` an output delay of 1701.3 ps and -250.8 ps.
 
 Functional mode holds ``scan_en`` at 0. In shift it is timed like every other
 input, against ``clk`` with the 2.0 ns budget, so it gets the same delays as
@@ -210,21 +232,51 @@ y = 6.26 + 8k um (lower edges, k = 0 to 24). Because the pitch of the row
 (136.080 um) is not a multiple of 8 um, each instance's straps sit 0.08 um
 further east on the 8 um grid than those of its west neighbour.
 
-The drop analysis of ``signoff`` feeds each rail from bumps on a 50 um grid,
-each moved to the centre of the nearest M9 strap of its rail, with ``VSS``
-offset by half a pitch. Each bump feeds its strap over the 16 um of its pad.
+Every instance needs supply bumps of its own at the sites below, in the
+block's coordinates. Each bump sits on the centre of an M9 strap of its rail
+and feeds it over the 16 um of its pad. These are the sites of the drop
+check of ``signoff``, and with them the static drop of run 21 is within the
+3% limit on both rails:
 
 ======= ============================ ====================== ======================
-Rail    Bump x (um)                  Bump y (um)            Static drop, run 13
+Rail    Bump x (um)                  Bump y (um)            Static drop, run 21
 ======= ============================ ====================== ======================
-VDD     6.08, 54.08, 102.08          25, 75, 125, 175       2.75% (19.3 mV),
-VSS     26.08, 82.08, 130.08         50, 100, 150, 200      worst of both rails
+VDD     6.08, 54.08, 102.08          25, 75, 125, 175       2.01% (14.1 mV)
+VSS     26.08, 82.08, 130.08         50, 100, 150, 200      2.75% (19.3 mV)
 ======= ============================ ====================== ======================
+
+The sites repeat with the instance pitch of 136.080 um, so the top places
+each instance's bumps on them rather than one uniform grid across the row.
+Between neighbours, the ``VSS`` bumps of one instance at x = 130.08 um and
+the ``VDD`` bumps of the next at x = 6.08 um in its own coordinates are
+12.08 um apart in x and 25 um apart in y.
+
+A uniform 50 um grid is not enough. The four instances would see it at x
+offsets 13.92 um apart, and at some offsets a rail gets two bump columns
+instead of three, with none over the west edge where the window RAMs sit.
+``make ir-sweep`` runs the same check with the grid moved along x over one
+50 um period (``VSS`` 25 um east of ``VDD``, rows as above):
+
+=================== ==================== ====================
+VDD bump x (um)     VDD drop             VSS drop
+=================== ==================== ====================
+5.00 (analysed)     2.01% (14.1 mV)      2.75% (19.3 mV)
+11.96               2.16% (15.1 mV)      3.22% (22.5 mV)
+18.92               2.55% (17.8 mV)      3.63% (25.4 mV)
+25.88               2.56% (18.0 mV)      2.16% (15.1 mV)
+32.84               2.96% (20.7 mV)      2.08% (14.6 mV)
+39.80               3.38% (23.7 mV)      2.35% (16.4 mV)
+46.76               3.82% (26.7 mV)      2.36% (16.6 mV)
+=================== ==================== ====================
+
+With the grid of the analysis over the first instance, the other three get
+the offsets 18.92, 32.84 and 46.76 um, and the second and fourth miss the
+limit. The worst drop lies at the west window RAMs in every case.
 
 The analysis takes the standard cells at their power at full load and each
 SRAM at a fixed power: 3.0 mW for each alpha RAM (64x256) and 1.0 mW for each
 window RAM (64x28) and the predictor RAM (256x32), 11 mW in all. Note that
-the power check of the same run puts the SRAMs at 30.7 mW of 72.9 mW at TT,
+the power check of the same run puts the SRAMs at 30.7 mW of 72.6 mW at TT,
 so the drop figure holds only while the SRAMs stay near the assumed power.
 
 Views
@@ -280,37 +332,35 @@ mode as the block's own SDC has. Every port table is measured on the
 extracted block:
 setup and hold against input slew from 1 to 160 ps, and arrival and slew
 against load from 0.5 to 64 fF, so an output pin has no capacitance of its
-own. The views take an ideal edge at the block's clock pin. On run 13's
+own. The views take an ideal edge at the block's clock pin. On run 21's
 block, with every port as its ideal input and loaded output and again behind
 a BUFx4 and 24 fF (``make check-liberty``, ``make pair-timing``):
 
 ======== ======================== ============================== ==============================
 Corner   Largest error of a view  Two instances, worst setup     Two instances, worst hold
 ======== ======================== ============================== ==============================
-SS       1.6 ps                   589.9 ps (flat 589.9 ps)       180.2 ps (flat 179.5 ps)
+SS       1.6 ps                   578.6 ps (flat 578.7 ps)       202.9 ps (flat 202.2 ps)
 TT       1.1 ps                   not run at TT                  not run at TT
-FF       1.1 ps                   762.0 ps (flat 762.0 ps)       81.7 ps (flat 81.4 ps)
+FF       1.1 ps                   758.6 ps (flat 758.7 ps)       92.3 ps (flat 92.0 ps)
 ======== ======================== ============================== ==============================
 
 In shift, scan timing relative to the edge at the block's clock pin, on the
-views of run 13's block (``make scan-port-timing``, any input slew from 1 to
+views of run 21's block (``make scan-port-timing``, any input slew from 1 to
 160 ps, ``scan_out`` at 10 fF):
 
 ======== ======================== ====================== ======================
 Corner   ``scan_in`` hold, up to  ``scan_out`` earliest  ``scan_out`` latest
 ======== ======================== ====================== ======================
-SS       190.3 ps                 445.8 ps               573.2 ps
-TT       136.7 ps                 323.2 ps               416.4 ps
-FF       113.2 ps                 251.7 ps               329.7 ps
+SS       201.5 ps                 453.9 ps               601.8 ps
+TT       144.8 ps                 338.4 ps               442.5 ps
+FF       116.0 ps                 264.0 ps               348.8 ps
 ======== ======================== ====================== ======================
 
 A ``scan_out`` wired straight to the next instance's ``scan_in`` leaves about
-138 ps of hold at FF (251.7 less 113.2 ps), before the top's own wire and
+148 ps of hold at FF (264.0 less 116.0 ps), before the top's own wire and
 skew.
 
-The ``scan_en`` arcs below were measured on the base block, variant eco,
-rebuilt from an empty build folder with the flow inputs of commit 675cf28.
-That block gives the same largest view errors as run 13's. Each figure is the
+The ``scan_en`` arcs below were measured on the same block. Each figure is the
 view's value at an ideal input edge, the worse of rise and fall, relative to
 the edge at the block's clock pin. The last column is the largest difference
 between view and flat block over the 16 ``scan_en`` values of the corner
@@ -321,9 +371,9 @@ no ``scan_en`` setup or hold at all.
 ======== ============ =========== ============ ============ ================
 Corner   Setup, clk   Hold, clk   Setup, aclk  Hold, aclk   Largest error
 ======== ============ =========== ============ ============ ================
-SS       484.5 ps     127.9 ps    446.8 ps     123.8 ps     0.4 ps
-TT       385.2 ps     113.8 ps    326.8 ps     98.5 ps      0.3 ps
-FF       329.2 ps     102.7 ps    265.4 ps     82.8 ps      0.2 ps
+SS       526.5 ps     136.5 ps    329.1 ps     35.5 ps      0.4 ps
+TT       403.1 ps     112.1 ps    242.9 ps     26.9 ps      0.3 ps
+FF       332.9 ps     96.4 ps     203.9 ps     23.6 ps      0.2 ps
 ======== ============ =========== ============ ============ ================
 
 The hold figures are positive, so the top must keep ``scan_en`` steady for up

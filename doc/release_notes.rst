@@ -6,13 +6,15 @@ Release 1.2
 
 Release 1.2 adds the programmable LLR clip level (*Moorhen-DET detector
 macro*, LLR clip level) to release 1.1's block as a functional ECO on its
-final database, and fixes three findings on the hand-off of 1.1. Two blocks
-are built side by side by ``make signoff``:
+final database, fixes three findings on the hand-off of 1.1, mends three
+faults at resets, and signs both modes off for an offset between the
+``aclk`` and ``clk`` pins. Two blocks are built side by side by ``make
+signoff``:
 
 ============== ============================================= ==========================================
 Block          Made by                                       Sign-off configuration
 ============== ============================================= ==========================================
-Base           release 1.1's flow and ECO stage, with the    ``signoff/moorhen_det.toml``
+Base           the base flow and its ECO stage, with the     ``signoff/moorhen_det.toml``
                pin metal drawn in its own GDS
 LLR clip       the LLR clip ECO on the base block's final    ``signoff/moorhen_det_llr_clip.toml``
                database (``make llr-clip-layout``)
@@ -20,18 +22,15 @@ LLR clip       the LLR clip ECO on the base block's final    ``signoff/moorhen_d
 
 The LLR clip block is the one that integration receives. The base block
 stays buildable and signed off, because it is the ECO's start and the
-reference of its frozen checks. Its RTL, constraints and flow scripts up to
-the pin stage are those of release 1.1.
+reference of its frozen checks.
 
-Both blocks are signed off. The base block's ``signoff`` run (run 16) ends
-SIGNOFF PASS with 28 checks passed, and the LLR clip block's (run 20) with
-29, ``frozen`` among them. ``signoff run --release`` on the LLR clip
-block's configuration also ends SIGNOFF PASS (30 checks, the record check
-among them). Its hand-off views (``make handoff FLOW_VARIANT=llr_clip``) are
-written and pass their checks: the GDS equal to the signed-off one, the SDC
-of each mode and corner, four abutted instances and the pin order against
-the base block's description. The open items below say what is still
-outstanding.
+Both blocks are signed off. Run 21 laid both out from an empty build
+folder. The base block's ``signoff`` run ends SIGNOFF PASS with 28 checks
+passed, and the LLR clip block's with 29, ``frozen`` among them. Every own
+script passes on both blocks, the hand-off views of the clip block among
+them: the GDS equal to the signed-off one, the SDC of each mode and corner,
+four abutted instances and the pin order against the base block's
+description. The open items below say what is still outstanding.
 
 Changes since 1.1
 ~~~~~~~~~~~~~~~~~
@@ -44,10 +43,27 @@ it to its end. ``rst_n`` keeps the register, and ``s_axi_aresetn`` clears
 it. Ports, latency, throughput and the other registers are unchanged, and
 0x018 no longer answers SLVERR.
 
-The GDS that ``signoff`` checks is now the hand-off GDS. A stamped stage
-after the ECO stage draws each pin shape on its metal in the block's own
-stream, and ``make handoff`` copies that file, compares the copy and fails
-when a pin shape lacks its metal.
+Three reset faults of the first 1.2 RTL are mended in both blocks:
+
+* A ``rst_n`` released inside a sector on lane 0 no longer starts a
+  fragment or sets ``ERR_NOSTART``. Only a step sampled on the selected
+  lane after the reset ends the framing's ``WAIT_LOW``. The specification
+  gives the first step judged after the reset on each lane.
+* A ``PRED`` write cut by ``s_axi_aresetn`` after its ready rose no longer
+  writes the predictor SRAM.
+* The window spacing assertion no longer fires after power-up, when
+  ``capture_entry`` still holds its power-up value.
+
+The block allows the ``aclk`` pin 15 ps early or late against ``clk`` at
+every corner, and its SDC adds that offset to the uncertainty of every path
+between the two clocks in both modes. The integration notes give the
+offset, its derivation, and the bump sites that every instance needs for
+the 3% drop limit.
+
+The GDS that ``signoff`` checks is the hand-off GDS. A stamped stage after
+the ECO stage draws each pin shape on its metal in the block's own stream,
+and ``make handoff`` copies that file, compares the copy and fails when a
+pin shape lacks its metal.
 
 ``scan_en`` is timed in the shift mode under its 2.0 ns budget, into every
 scan enable and clock gate test enable, with the capture cycles at 5 ns. The
@@ -63,43 +79,43 @@ mutants still survive (``runs/17_mutant_survivors.rst``).
 ECO changes
 ~~~~~~~~~~~
 
-The ECO (run 20's second run) changed the base block as follows. Every
-other cell keeps its place, size and name, and every other net its wires.
+The LLR clip ECO of run 21 changed the base block as follows. Every other
+cell keeps its place, size and name, and every other net its wires.
 
 ======================================== ========
 Change                                   Count
 ======================================== ========
-Cells added                              747
-  patch gates and flops                  742
-  hold and slew buffers                  5
-Cells removed (dead gates of old cones)  418
+Cells added                              779
+  patch gates and flops                  775
+  hold and slew buffers                  4
+Cells removed (dead gates of old cones)  439
 Start cells resized                      0
 Start cells moved                        0
-Nets rerouted (as ``signoff`` counts)    1,708
-Nets routed by the ECO                   1,334
-  held nets freed by a later round       360
-  start nets over new cells' metal       23
-Fill cells removed under new cells       744
-Fill cells added in the gaps             996
+Nets rerouted (as ``signoff`` counts)    1,780
+Nets routed by the ECO                   1,403
+  held nets freed by a later round       401
+  start nets over new cells' metal       21
+Fill cells removed under new cells       792
+Fill cells added in the gaps             969
 ======================================== ========
 
 Figures of both blocks
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ================================ ====================== ======================
-Figure                           Base block (run 16)    LLR clip block (run 20)
+Figure                           Base block (run 21)    LLR clip block (run 21)
 ================================ ====================== ======================
-Setup at SS, func                +11.9 ps               +0.3 ps
-Setup at SS, shift               +2.167 ns              +2.166 ns
-Hold, worst corner (FF)          +7.8 ps                +3.3 ps
-Clock insertion and skew at SS   322.4 ps, 40.8 ps      324.5 ps, 40.9 ps
-Clock pin slew at SS             56.5 ps                55.0 ps
-Signal slew at SS                285.1 ps               285.1 ps
-Cells synthesized, routed        81,399, 77,176         82,650, 78,337
-Utilization                      56.9%                  57.0%
-Power at full load, TT           72.9 mW                73.0 mW
+Setup at SS, func                +6.6 ps                +5.6 ps
+Setup at SS, shift               +2.128 ns              +2.130 ns
+Hold, worst corner (FF)          +4.4 ps                +4.3 ps
+Clock insertion and skew at SS   324.9 ps, 54.2 ps      325.3 ps, 54.3 ps
+Clock pin slew at SS             59.7 ps                59.7 ps
+Signal slew at SS                287.7 ps               287.7 ps
+Cells synthesized, routed        81,597, 77,404         82,685, 78,380
+Utilization                      57.1%                  57.3%
+Power at full load, TT           72.6 mW                72.7 mW
 Static IR drop                   2.75%                  2.75%
-Scan chains on ``clk``           891 to 892 flops       891 to 897 flops
+Scan chains on ``clk``           891 to 892 flops       891 to 898 flops
 Mutants, all and control         29 of 30, 19 of 20     29 of 30, 19 of 20
 ================================ ====================== ======================
 
@@ -109,14 +125,16 @@ Open items of 1.2
 =================================== ==============================================================
 Item                                State
 =================================== ==============================================================
-Clean rebuild                       no single ``make signoff`` from a clean checkout has built and
-                                    signed off both blocks yet
-Own scripts on the LLR clip block   all that ended pass; idle power and the reset simulation
-                                    had not ended
-DRC coverage of the LLR clip block  129 of 294 windows over three draws, clean
-Setup margin of the LLR clip block  +0.3 ps at SS, short of the +10 ps aimed at; the clip's bound
-                                    sum and compare take about 20 gates in one cycle
-Clock insertion (own report)        322.4 ps (base) and 324.5 ps (LLR clip) at SS against the
+Clean rebuild                       no ``make signoff`` in one piece from a clean checkout has
+                                    built and signed off both blocks yet
+Bump sites                          the 3% drop limit holds only with each instance's own bump
+                                    sites; a uniform 50 um grid reaches 3.82% on ``VDD``
+Setup margin                        +5.6 ps (LLR clip) and +6.6 ps (base) at SS, short of the
+                                    +10 ps aimed at
+Random power-up in the bench        28 of 200 seeds stop at the first clock edge on assertions
+                                    that the core reset register's power-up value lets through
+DRC coverage of run 21's blocks     the default draw of 59 of 294 windows on each, clean
+Clock insertion (own report)        324.9 ps (base) and 325.3 ps (LLR clip) at SS against the
                                     300 ps target, within the 350 ps limit
 Surviving mutants                   three, argued equivalent and not proved
 =================================== ==============================================================

@@ -39,6 +39,8 @@ Run                                   Stage reached       WNS (ps)   TNS (ps)   
 19 DRC, 8 seeds of v1.1's GDS         drc only            n/a        n/a        n/a        n/a      0 [10]_ 200 windows
 20 LLR clip ECO, first run            GDS, trial sign-off -131.4     -1,210     +7.4       n/a      14 [*]_ 743 cells added
 20 LLR clip ECO, second run           GDS, SIGNOFF PASS   +0.3       0          +3.3       n/a      0       11,363 um2
+21 Base block, reset mends, offset    SIGNOFF PASS, own   +6.6       0          +4.4       0        0       11,391 um2
+21 LLR clip ECO on run 21's base      SIGNOFF PASS, own   +5.6       0          +4.3       n/a      0       11,428 um2
 ===================================== =================== ========== ========== ========== ======== ======= ================
 
 .. [1] Without wires, before placement.
