@@ -30,12 +30,27 @@ rm -f "$stamp.new"
 flags=${MAKEFLAGS:-}
 flags=${flags%% *}
 dry_run=0
+
+# Under make -n a make command goes on printing, and any other command (the
+# cone diff's script) is only printed, since it would run for real.
+dry_command() {
+  local word
+  for word in "$@"; do
+    case $word in
+      env | *=*) continue ;;
+      make | */make) "$@"; return ;;
+      *) break ;;
+    esac
+  done
+  echo "$*"
+}
+
 if [[ $flags != -* && $flags == *[nqt]* ]]; then
   dry_run=1
   if [ "$previous" != - ] && [ -e "$results/$previous.inputs.new" ]; then
     echo "$stage: running, $previous is to be run"
     touch "$stamp.new"
-    "$@"
+    dry_command "$@"
     exit 0
   fi
 fi
@@ -99,7 +114,7 @@ fi
 
 echo "$stage: running, $reason"
 if [ $dry_run = 1 ]; then
-  "$@"
+  dry_command "$@"
   exit 0
 fi
 

@@ -232,6 +232,16 @@ else
 fi
 check "after make -n" "floorplan global_place place cts route finish" "$scratch/second" finish
 
+# Under make -n a stage whose command is no make (the cone diff's script)
+# prints the command and runs nothing
+(cd "$scratch/second" && MAKEFLAGS=n bash mk/stage.sh "$scratch/script_stage" script result.txt - - '' \
+  design.json -- env TMPDIR=/tmp touch "$scratch/script_stage/result.txt") > "$scratch/script_stage.log" 2>&1
+if [ ! -e "$scratch/script_stage/result.txt" ] && grep -q "touch $scratch/script_stage/result.txt" "$scratch/script_stage.log"; then
+  echo "PASS make -n, script command: printed, not run"
+else
+  fail "make -n, script command: ran or printed nothing"
+fi
+
 # A stage that writes the same result again still passes the change on
 echo "export MACRO_ROWS_HALO_X = 1.08" >> "$scratch/second/flow/config/floorplan.mk"
 check "floorplan setting" "floorplan global_place place cts route finish" "$scratch/second" finish SAME=1
