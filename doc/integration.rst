@@ -94,10 +94,13 @@ variation included. The paths between the clocks lie inside the block, from
 ``CTRL``, the W1C and ``FLUSH`` strobes, the bank words, the load handshake
 and ``LLR_CLIP.LEVEL`` into the core, and from the core's status, counters
 and load request to the AXI side. Neither the Liberty views nor a
-two-instance report shows them to the top. The block's SDC adds the offset to the uncertainty of
-those paths in both directions and both modes: 43 ps for setup and 23 ps for
-hold, against 28 ps and 8 ps within one clock. A late ``aclk`` costs setup
-into ``clk`` and hold into ``aclk``, and an early one the reverse. The 15 ps
+two-instance report shows them to the top. The block's SDC adds the offset
+to the uncertainty of those paths in both directions and both modes: 43 ps
+for setup and 23 ps for hold, against 28 ps and 8 ps within one clock. A
+late ``aclk`` costs setup into ``clk`` and hold into ``aclk``, and an early
+one the reverse. With the offset, these paths keep at least 17.2 ps of
+setup at SS (``LEVEL`` into ``llr_le1``) and 8.7 ps of hold at FF on the
+LLR clip block, and 25.9 and 10.5 ps on the base block. The 15 ps
 covers branches of up to 150 ps that the top's ``clk`` and ``aclk`` trees do
 not share before the two pins, at the 5% on-chip variation of sign-off (one
 branch 7.5 ps late, the other 7.5 ps early). A top whose trees part earlier

@@ -197,3 +197,38 @@ writes each configuration, VSS 25 um east of VDD, rows unchanged):
 
 At 53.72 um (3.72 um in the period) every bump lands on the same straps as
 at 5 um. Every worst point lies at the west window RAMs.
+
+The runs of ``make signoff``
+----------------------------
+
+=========================================== ============= ======================================================
+Run                                         Commit        Result
+=========================================== ============= ======================================================
+``make signoff NUM_CORES=12``               6a45396       base flow and ECO stage built; stopped when the
+                                                          synthesis stamp changed (above)
+``make signoff NUM_CORES=12``               b2dfb81       base block SIGNOFF PASS (28 checks, recorded), own
+``SIGNOFF_FLAGS=--record``                                scripts pass; clip ECO built, its half stopped at the
+                                                          except check as it should, clip own scripts pass
+``signoff run ... --record`` (clip)         13c32e5       SIGNOFF PASS (29 checks, recorded)
+``make signoff NUM_CORES=12``, clean tree   7889b03       base block SIGNOFF PASS (29 checks, record compared),
+                                                          own scripts pass, exit 0 after 3,109 s; clip half
+                                                          stopped after the ECO (below)
+``make signoff-llr-clip NUM_CORES=12``      33b9a1b       SIGNOFF PASS (30 checks, record compared); own
+                                                          scripts had not ended when this was written
+=========================================== ============= ======================================================
+
+The clip half of the third run built the clip ECO again, because a ``make
+-n`` from a second checkout on the same build folder had run the cone diff
+for real (``mk/stage.sh`` ran any command that was not a make, now mended)
+and rewritten ``patch.json`` with that checkout's paths. The ECO came out as
+before: 779 cells added, 439 removed, 1,403 nets routed, setup +5.6 ps and
+hold +4.3 ps. ``mk/stage.sh`` had been edited while the ECO ran, and the
+shell that waited on it went on reading the edited file and stopped with a
+syntax error before it wrote the stage's stamp. The stamp was written for
+the finished results (``MOORHEN_ADOPT=1 make llr-clip-layout``, which also
+drew the pins again), and the clip half ran once more on its own.
+
+Not run: ``make signoff`` in one piece from a clean checkout with an empty
+build folder. Its first half was run here (the first two rows), and its
+stages reproduce from their stamps, but the clip stages' stamps name
+absolute paths, so a checkout in another folder builds the clip ECO again.

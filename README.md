@@ -157,13 +157,19 @@ follows in brackets.
 
 ### Open
 
-- `make signoff` in one piece from a clean checkout. Run 21's layout was
-  built by `make signoff` from an empty build folder, but the make was
-  stopped once when a bench edit changed the synthesis stamp, the stamps
-  were written again for the unchanged results (`make eco ADOPT=1`), and
-  the clip block's sign-off ran by hand once its except list had been
-  written from the ECO's change report. A second `make signoff` on the
-  stamped stages had not ended when these figures were taken.
+- `make signoff` in one piece from a clean checkout with an empty build
+  folder. Run 21's layout was built by `make signoff` from an empty build
+  folder, but that make was stopped once when a bench edit changed the
+  synthesis stamp, the stamps were written again for the unchanged results
+  (`make eco ADOPT=1`), and the clip block's first sign-off ran by hand once
+  its except list had been written from the ECO's change report. A later
+  `make signoff` on a clean tree with every stage stamped passed the base
+  half (SIGNOFF PASS, record compared, own scripts, exit 0); its clip half
+  built the clip ECO again, stopped before writing the stage's stamp, and
+  was run again on its own (`make signoff-llr-clip`: SIGNOFF PASS with 30 checks, the record
+  compared; its own scripts had not ended when this was written). The
+  clip stages' stamps name absolute paths, so a checkout in another folder
+  builds the clip ECO again (`runs/21_reset_mends.rst`).
 - The static drop is within 3% only with the bump sites of the integration
   notes at every instance. A 50 um bump grid laid across the four
   instances leaves some of them with two columns of a rail instead of
