@@ -213,8 +213,8 @@ Run                                         Commit        Result
 ``make signoff NUM_CORES=12``, clean tree   7889b03       base block SIGNOFF PASS (29 checks, record compared),
                                                           own scripts pass, exit 0 after 3,109 s; clip half
                                                           stopped after the ECO (below)
-``make signoff-llr-clip NUM_CORES=12``      33b9a1b       SIGNOFF PASS (30 checks, record compared); own
-                                                          scripts had not ended when this was written
+``make signoff-llr-clip`` (12 threads)      33b9a1b       SIGNOFF PASS (30 checks, record compared), own
+                                                          scripts pass, exit 0 after 52 minutes
 =========================================== ============= ======================================================
 
 The clip half of the third run built the clip ECO again, because a ``make

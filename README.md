@@ -166,15 +166,15 @@ follows in brackets.
   `make signoff` on a clean tree with every stage stamped passed the base
   half (SIGNOFF PASS, record compared, own scripts, exit 0); its clip half
   built the clip ECO again, stopped before writing the stage's stamp, and
-  was run again on its own (`make signoff-llr-clip`: SIGNOFF PASS with 30 checks, the record
-  compared; its own scripts had not ended when this was written). The
+  was run again on its own (`make signoff-llr-clip`: SIGNOFF PASS with 30
+  checks, the record compared, every own script passing, exit 0). The
   clip stages' stamps name absolute paths, so a checkout in another folder
   builds the clip ECO again (`runs/21_reset_mends.rst`).
 - The static drop is within 3% only with the bump sites of the integration
   notes at every instance. A 50 um bump grid laid across the four
   instances leaves some of them with two columns of a rail instead of
-  three, and the drop then reaches 3.82% (26.7 mV, on `VDD`) (`make ir-sweep` fails). A
-  denser M8 and M9 mesh, within the deck's 2 um width and 1 um spacing
+  three, and the drop then reaches 3.82% (26.7 mV) on `VDD`, so `make
+  ir-sweep` fails. A denser M8 and M9 mesh, within the deck's 2 um width and 1 um spacing
   for wide straps, took the floorplan's estimate at the worst offset only
   from 3.49% to 2.85%, which was judged too little to carry through sign-off.
 - Setup at SS is +5.6 ps on the clip block and +6.6 ps on the base block,
@@ -244,8 +244,8 @@ the placed database; `signoff run signoff/moorhen_det.toml --only
 lock,design,bench,coverage,mutants`; the same checks of the LLR clip block
 on its patched sources (`make signoff-bench-llr-clip`); and the model and
 cone diff tests, the unit and smoke benches, the stage stamp test and the
-bank and reader proofs. A clean clone with an empty HOME took 31.5 minutes
-at commit f1c8e74 while sign-off runs shared the machine.
+bank and reader proofs. A clean clone with an empty HOME took 11.9 minutes
+at commit 733d6b7 while the clip block's own scripts shared the machine.
 
 `make signoff` is the whole run outside CI, for both blocks. It builds the
 base flow to GDS with its ECO and pin stages, then runs two halves side by
