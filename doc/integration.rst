@@ -10,8 +10,11 @@ instance's east edge eight ``clk`` edges after it enters the first one.
 
 The figures in these notes come from the base block of release 1.2 as run
 21 laid it out (the flow and its ECO stage from commit 6a45396, sign-off and
-own scripts of the same run), unless a section names another block. The
-base block is signed off (SIGNOFF PASS). The one own target still open, the
+own scripts of the same run), unless a section names another block. Run 22,
+one ``make signoff`` from a clean checkout with an empty build folder,
+built both blocks again with equal netlists, SPEF and GDS (but for the
+dates), and its own scripts passed. The base block is signed off (SIGNOFF
+PASS). The one own target still open, the
 clock insertion delay, is listed in the project README (*Moorhen-DET*,
 Status) and in the release notes.
 

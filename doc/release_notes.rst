@@ -25,8 +25,11 @@ stays buildable and signed off, because it is the ECO's start and the
 reference of its frozen checks.
 
 Both blocks are signed off. Run 21 laid both out from an empty build
-folder. The base block's ``signoff`` run ends SIGNOFF PASS with 28 checks
-passed, and the LLR clip block's with 29, ``frozen`` among them. Every own
+folder, and run 22, one ``make signoff`` from a clean checkout with an
+empty build folder, rebuilt both with equal netlists, parasitics and GDS (but for
+the dates) and signed them off. The
+base block's ``signoff`` run ends SIGNOFF PASS with 28 checks passed, and
+the LLR clip block's with 29, ``frozen`` among them. Every own
 script passes on both blocks, the hand-off views of the clip block among
 them: the GDS equal to the signed-off one, the SDC of each mode and corner,
 four abutted instances and the pin order against the base block's
@@ -125,8 +128,6 @@ Open items of 1.2
 =================================== ==============================================================
 Item                                State
 =================================== ==============================================================
-Clean rebuild                       no ``make signoff`` in one piece from a clean checkout has
-                                    built and signed off both blocks yet
 Bump sites                          the 3% drop limit holds only with each instance's own bump
                                     sites; a uniform 50 um grid reaches 3.82% on ``VDD``
 Setup margin                        +5.6 ps (LLR clip) and +6.6 ps (base) at SS, short of the

@@ -41,6 +41,8 @@ Run                                   Stage reached       WNS (ps)   TNS (ps)   
 20 LLR clip ECO, second run           GDS, SIGNOFF PASS   +0.3       0          +3.3       n/a      0       11,363 um2
 21 Base block, reset mends, offset    SIGNOFF PASS, own   +6.6       0          +4.4       0        0       11,391 um2
 21 LLR clip ECO on run 21's base      SIGNOFF PASS, own   +5.6       0          +4.3       n/a      0       11,428 um2
+22 Base block, one clean make         SIGNOFF PASS, own   +6.6       0          +4.4       0        0       11,391 um2
+22 LLR clip block, same make          SIGNOFF PASS, own   +5.6       0          +4.3       n/a      0       11,428 um2
 ===================================== =================== ========== ========== ========== ======== ======= ================
 
 .. [1] Without wires, before placement.

@@ -37,15 +37,18 @@ late against `clk`. The LLR clip block is the base block with the
 database (`doc/eco_llr_clip.rst`). It is the block that integration
 receives.
 
-Both blocks are **signed off**. Run 21 laid them out again from an empty
-build folder: the base flow and its ECO stage from commit 6a45396, then the
-clip ECO on that block. The base block ends SIGNOFF PASS with 28 checks
-passed, the clip block (`signoff/moorhen_det_llr_clip.toml`, the same
-limits, a `[frozen]` table on the base block and goals on the ECO's size)
-with 29, and `runs/signoff.csv` is recorded from those two runs. Every own
-script passes on both blocks. The static drop meets 3% only with the bump
-sites that the integration notes give for every instance (see Open). The
-run is recorded in `runs/21_reset_mends.rst`.
+Both blocks are **signed off**. Run 22 is one `make signoff NUM_CORES=12`
+from a fresh clone at commit 607b655 with an empty build folder, nothing
+stopped or run by hand: 4 h 04 min to the end of both halves. The base
+block ends SIGNOFF PASS with 28 checks passed, the clip block
+(`signoff/moorhen_det_llr_clip.toml`, the same limits, a `[frozen]` table
+on the base block and goals on the ECO's size) with 29, both with the
+record compared, and every own script passes on both blocks. The
+netlists, DEF, SPEF and GDS (but for their dates) and both ECO change
+reports (but for their paths) came out equal to run 21's, which laid the
+blocks out first with the reset mends and wrote `runs/signoff.csv`. The static drop meets 3% only with the bump sites that
+the integration notes give for every instance (see Open). The runs are
+recorded in `runs/22_clean_signoff.rst` and `runs/21_reset_mends.rst`.
 
 The outline fixed at the RTL freeze is a die of 136.080 x 204.120 um
 (27,777 um2, aspect 1.5) and a core of 133.920 x 199.800 um.
@@ -54,7 +57,10 @@ Figures of the LLR clip block are from run 21 (sign-off with `--record` in
 `build/signoff_llr_clip` at commit 13c32e5, own scripts by `make
 own-checks` on the same block). Where the base block differs, its figure
 from the same run (sign-off in `build/signoff_full` at commit b2dfb81)
-follows in brackets.
+follows in brackets. Run 22's `make signoff` at commit 607b655 rebuilt the
+same layouts (netlists, DEF, SPEF and GDS equal but for their dates), its
+`record` check found the recorded figures unchanged, and its own scripts
+all passed.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
@@ -142,7 +148,9 @@ follows in brackets.
   gates and new registers listed. `make signoff-llr-clip` compares that
   list with the ECO's change report before the sign-off reads it.
 - `make signoff` signs off both blocks and runs every own script on each,
-  and fails unless both sign-off runs end SIGNOFF PASS.
+  and fails unless both sign-off runs end SIGNOFF PASS. Run 22 ran it in one
+  piece from a clean checkout with an empty build folder: both SIGNOFF PASS,
+  every own script passing (`runs/22_clean_signoff.rst`).
 - Own scripts on both blocks in run 21: clock report, scan chain trace and
   shift simulation, Liberty views at SS, TT and FF with their check
   (`scan_en` included), the two-instance report, the scan port timing of
@@ -157,19 +165,9 @@ follows in brackets.
 
 ### Open
 
-- `make signoff` in one piece from a clean checkout with an empty build
-  folder. Run 21's layout was built by `make signoff` from an empty build
-  folder, but that make was stopped once when a bench edit changed the
-  synthesis stamp, the stamps were written again for the unchanged results
-  (`make eco ADOPT=1`), and the clip block's first sign-off ran by hand once
-  its except list had been written from the ECO's change report. A later
-  `make signoff` on a clean tree with every stage stamped passed the base
-  half (SIGNOFF PASS, record compared, own scripts, exit 0); its clip half
-  built the clip ECO again, stopped before writing the stage's stamp, and
-  was run again on its own (`make signoff-llr-clip`: SIGNOFF PASS with 30
-  checks, the record compared, every own script passing, exit 0). The
-  clip stages' stamps name absolute paths, so a checkout in another folder
-  builds the clip ECO again (`runs/21_reset_mends.rst`).
+- The clip stages' stamps name absolute paths, so a second checkout in
+  another folder that shares a build folder builds the clip ECO again. An
+  empty build folder, as in run 22, is not affected.
 - The static drop is within 3% only with the bump sites of the integration
   notes at every instance. A 50 um bump grid laid across the four
   instances leaves some of them with two columns of a rail instead of
@@ -244,8 +242,8 @@ the placed database; `signoff run signoff/moorhen_det.toml --only
 lock,design,bench,coverage,mutants`; the same checks of the LLR clip block
 on its patched sources (`make signoff-bench-llr-clip`); and the model and
 cone diff tests, the unit and smoke benches, the stage stamp test and the
-bank and reader proofs. A clean clone with an empty HOME took 11.9 minutes
-at commit 733d6b7 while the clip block's own scripts shared the machine.
+bank and reader proofs. A clean clone with an empty HOME took 11.0 minutes
+(662 s) at commit 607b655.
 
 `make signoff` is the whole run outside CI, for both blocks. It builds the
 base flow to GDS with its ECO and pin stages, then runs two halves side by
@@ -260,4 +258,5 @@ NUM_CORES=12`), synthesis took 4 minutes, global placement 9, global
 routing with its repair 29 and detailed routing 1 h 20 min (30 GB), and the
 ECO stage 15 minutes. The LLR clip ECO took 42 minutes at six threads,
 each sign-off 23 to 25 minutes at eight threads, and the own scripts about
-40 minutes on each block.
+40 minutes on each block. Run 22, the whole `make signoff` from an empty
+build folder at the same setting, took 4 h 04 min.
