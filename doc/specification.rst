@@ -367,9 +367,11 @@ sets can be in flight at once.
   aborts when the request falls before the last word.
 * The valid bit is sampled at t(s) + 128, where s is the sector's first
   window. A sector whose bank is not valid then is dropped whole: it gives no
-  LLRs, ``DROP_COUNT`` increments and ``STATUS.DROPPED`` is set. A dropped
-  sector is still captured to its end, so its protocol errors set their
-  ``STATUS`` bits, and ``STATUS.BUSY`` stays high while it is captured.
+  LLRs, ``DROP_COUNT`` increments and ``STATUS.DROPPED`` is set. The drop
+  ends the load of the sector's bank: a raised request falls, and a queued
+  load is not raised. A dropped sector is still captured to its end, so its
+  protocol errors set their ``STATUS`` bits, and ``STATUS.BUSY`` stays high
+  while it is captured.
 * A bank stays assigned until the backward unit's last use of its cross taps
   and offsets in the sector's last window, or until the sector is dropped. A
   sector whose t(s) is t(last) + 271 or later can take the bank. The window
@@ -405,7 +407,9 @@ that samples ``rst_n`` low. Within those edges the slave may or may not
 accept a transfer, and a request raised just before the cut may start a load,
 which is aborted the same way. A load cut by ``s_axi_aresetn`` keeps its
 request, so it starts again from its first word at the first ``aclk`` edge
-after the reset, and a transfer waits for it as for any load.
+after the reset, and a transfer waits for it as for any load. When the
+sector is dropped while the reset lasts, the request falls at the check, and
+the loader is idle when the reset ends.
 
 Control, errors and mode changes
 --------------------------------
@@ -462,8 +466,8 @@ two ``aclk`` edges for the loader to see the request fall.
 The handshake outputs stay low during the reset. ``CTRL.EN`` is cleared, so
 the core finishes the sector in flight and starts no new one. A load that was
 cut short is started again from its first word once the reset ends, because
-the request is still high. ``s_axi_aresetn`` must be held low for at least 4
-``aclk`` cycles.
+the request is still high, unless its sector was dropped meanwhile.
+``s_axi_aresetn`` must be held low for at least 4 ``aclk`` cycles.
 
 After scan shift both resets must be applied before functional operation.
 

@@ -701,6 +701,23 @@ task automatic pred_meets_reset(int set);
   end
 endtask
 
+// A drop ends its bank's load request, so a load that an AXI reset holds past
+// the sector's check is not started again once the reset ends: the loader is
+// idle, and a read presented in the first aclk cycle after the reset is
+// accepted as by the idle slave. A loader that went on with the dropped load
+// would hold the read for 2 x NCTX + 4 more aclk edges.
+task automatic read_after_drop(string where);
+  logic [31:0] data;
+  logic [1:0]  response;
+
+  axi_read(ADDR_ID, data, response, 0, 1);
+  if (data != ID_VALUE || response != OKAY)
+    fail($sformatf("ID right after s_axi_aresetn past a drop %s reads %h response %0d", where, data, response));
+  if (accept_latency != accept_latency_idle)
+    fail($sformatf("read right after s_axi_aresetn past a drop %s accepted after %0d aclk edges, %0d when idle",
+                   where, accept_latency, accept_latency_idle));
+endtask
+
 // A sector of several windows whose bank is still invalid at its check, while
 // the sector ahead decodes on the other bank. With ahead, a short sector takes
 // a bank ahead of both and frees it for the dropped one, which then gets the
@@ -727,6 +744,8 @@ task automatic drop_beside(int lane, int short_record, int long_record, bit ahea
   exp_sector_count++;
   wait_until(sector_t0[id] + 6);
   axi_reset_pulse(100);
+  if (ahead) read_after_drop("beside a decoding sector, other bank");
+  else read_after_drop("beside a decoding sector");
   exp_drop_count++;
   exp_sticky |= DROPPED;
   ctrl_write(1, lane, record_set[long_record]);
@@ -874,6 +893,7 @@ task automatic run_rst_axi();
   exp_sector_count++;
   wait_until(sector_t0[id] + 6);
   axi_reset_pulse(100);
+  read_after_drop("of a lone sector");
   exp_drop_count++;
   exp_sticky |= DROPPED;
   ctrl_write(1, lane, record_set[short_record]);

@@ -283,10 +283,10 @@ index 07da346..e970e32 100644
    utility_served = 0;
    utility_operation = 0;
 diff --git a/tb/moorhen_det_tb_tests.svh b/tb/moorhen_det_tb_tests.svh
-index 59e3505..9584858 100644
+index 3b9c82a..8ba1d77 100644
 --- a/tb/moorhen_det_tb_tests.svh
 +++ b/tb/moorhen_det_tb_tests.svh
-@@ -1376,7 +1376,7 @@ endtask
+@@ -1396,7 +1396,7 @@ endtask
  
  task automatic run_axi();
    logic [11:0] read_only [4] = '{ADDR_ID, ADDR_CONFIG, ADDR_DROP_COUNT, ADDR_SECTOR_COUNT};
@@ -295,7 +295,7 @@ index 59e3505..9584858 100644
    logic [3:0]  partial [8] = '{4'b0000, 4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b0111, 4'b1110, 4'b1011};
    int          indices [4] = '{0, 1, 128, 255};
    logic [31:0] config_word;
-@@ -1402,6 +1402,7 @@ task automatic run_axi();
+@@ -1422,6 +1422,7 @@ task automatic run_axi();
    config_word = {19'd0, 5'd16, 3'd0, 5'(nctx)};
    read_check(ADDR_CONFIG, config_word, 32'hFFFF_FFFF, OKAY, "at reset");
    read_check(ADDR_CTRL, 32'd0, 32'hFFFF_FFFF, OKAY, "at reset");
@@ -303,7 +303,7 @@ index 59e3505..9584858 100644
    check_core_registers(1, "at reset");
    read_check(ADDR_ID | 12'h003, ID_VALUE, 32'hFFFF_FFFF, OKAY, "with address bits 1:0 set");
    read_check(ADDR_CONFIG | 12'h002, config_word, 32'hFFFF_FFFF, OKAY, "with address bits 1:0 set");
-@@ -1568,6 +1569,68 @@ task automatic run_axi();
+@@ -1588,6 +1589,68 @@ task automatic run_axi();
    end
    wait_drained();
    check_core_registers(1, "after the BUSY timing");
@@ -372,7 +372,7 @@ index 59e3505..9584858 100644
  endtask
  
  // High SNR vectors
-@@ -1576,6 +1639,9 @@ task automatic run_highsnr();
+@@ -1596,6 +1659,9 @@ task automatic run_highsnr();
    int first;
    int count;
    int id;
@@ -382,7 +382,7 @@ index 59e3505..9584858 100644
  
    start_run(16);
    load_case("highsnr", first);
-@@ -1587,8 +1653,62 @@ task automatic run_highsnr();
+@@ -1607,8 +1673,62 @@ task automatic run_highsnr();
    for (int r = first; r < first + count; r++) send_record(lane, r, $urandom_range(40, 1), id);
    wait_drained();
    check_core_registers(1, "after the high-SNR sectors");
@@ -445,7 +445,7 @@ index 59e3505..9584858 100644
  // Random vectors on random lanes, with random register reads
  task automatic random_read();
    logic [31:0] data;
-@@ -1654,6 +1774,102 @@ task automatic run_random();
+@@ -1674,6 +1794,102 @@ task automatic run_random();
    noisy_passes(lane, records, shortest_record(first, count));
    wait_drained();
    check_core_registers(1, "after the noisy sectors");
