@@ -111,6 +111,13 @@ all passed.
   the RTL before the mend (`rst_core`: release at every step 0 to 67 of a
   sector on every lane; `rst_axi`: cuts around the ready edge; `rst_both`:
   random power-up), on both blocks.
+- A drop ends the load of its bank, so the loader is idle when an AXI reset
+  in which a sector was dropped ends. `rst_axi` reads `ID` in the first
+  `aclk` cycle after each such reset (a lone sector, and a drop beside a
+  decoding sector on each bank) and fails unless the read is accepted after
+  as many edges as at the idle slave. With the bank compare of the drop in
+  `det_coef_bank` inverted it fails three times at `NCTX` = 4 and 8
+  (`runs/23_drop_request.rst`).
 - Testbench of twelve runs, passing `signoff` bench, coverage and mutants on
   both blocks. The clip cases sit inside the `axi`, `highsnr` and `random`
   runs. Of the survivors of mutant seeds 1 to 3, eight are killed by the
@@ -200,6 +207,12 @@ all passed.
   sign-extended the clip bound; the patch now widens the bound itself, and
   that build passes, but no check in CI builds the RTL outside `signoff`.
 - `tests/unit/det_llr_tb.sv` builds only against the released `det_llr`.
+- The other outcome of the drop's bank compare in `det_coef_bank`, a drop
+  of a bank other than that of the last load request, is reached by no run
+  and is the one unreached branch of the coverage check outside the
+  default arms of `det_axi_regs` and `det_seq`. It is argued unreachable
+  from the RTL and the 64-cycle start spacing in `runs/23_drop_request.rst`,
+  not proved, so no test shows what that branch does.
 - Clock insertion is 324.9 ps at SS on the base block (325.3 ps on the clip
   block) against the 300 ps target, within the 350 ps limit
   (`signoff/pending`). A shorter tree needs a new clock tree stage and a
@@ -242,8 +255,8 @@ the placed database; `signoff run signoff/moorhen_det.toml --only
 lock,design,bench,coverage,mutants`; the same checks of the LLR clip block
 on its patched sources (`make signoff-bench-llr-clip`); and the model and
 cone diff tests, the unit and smoke benches, the stage stamp test and the
-bank and reader proofs. A clean clone with an empty HOME took 11.0 minutes
-(662 s) at commit 607b655.
+bank and reader proofs. A clean clone with an empty HOME took 10.3 minutes
+(618 s) at commit cd602ab.
 
 `make signoff` is the whole run outside CI, for both blocks. It builds the
 base flow to GDS with its ECO and pin stages, then runs two halves side by
