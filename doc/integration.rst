@@ -13,10 +13,11 @@ The figures in these notes come from the base block of release 1.2 as run
 own scripts of the same run), unless a section names another block. Run 22,
 one ``make signoff`` from a clean checkout with an empty build folder,
 built both blocks again with equal netlists, SPEF and GDS (but for the
-dates), and its own scripts passed. The base block is signed off (SIGNOFF
-PASS). The one own target still open, the
-clock insertion delay, is listed in the project README (*Moorhen-DET*,
-Status) and in the release notes.
+dates), and its own scripts passed. Run 23, the same make at commit
+76f443c with release 1.2.1's bench, signed both blocks off again with the
+recorded figures unchanged. The base block is signed off (SIGNOFF PASS).
+The one own target still open, the clock insertion delay, is listed in the
+project README (*Moorhen-DET*, Status) and in the release notes.
 
 Release 1.2's LLR clip block is an ECO on the base block. It keeps the
 base block's outline, pins, pin order, power grid and clock tree, which its

@@ -1,6 +1,35 @@
 Moorhen-DET release notes
 =========================
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 has release 1.2's two blocks: no RTL, constraint, flow or
+sign-off configuration changed. The testbench and the specification
+change.
+
+* The specification states that a drop ends the load of the sector's bank:
+  a raised request falls and a queued load is not raised, so the loader is
+  idle when an AXI reset in which the sector was dropped ends (*Moorhen-DET
+  detector macro*, Coefficient banks and Resets). The blocks of 1.2 behave
+  so.
+* ``rst_axi`` reads ``ID`` in the first ``aclk`` cycle after each AXI reset
+  that outlasts a drop and fails unless the read is accepted after as many
+  edges as at the idle slave (``runs/23_drop_request.rst``). The LLR clip
+  block's bench patch carries the new line numbers.
+
+Both blocks are signed off with the new bench. Run 23, one ``make
+signoff`` from a clean checkout at commit 76f443c with an empty build
+folder, ends SIGNOFF PASS on the base block (28 checks) and on the LLR
+clip block (29), both with the record compared, and every own script
+passes on both. The recorded figures are unchanged, so the figures of 1.2
+below stand for 1.2.1.
+
+The other outcome of the drop's bank compare in ``det_coef_bank``, a drop
+of a bank other than that of the last load request, is reached by no run; it is argued
+unreachable in ``runs/23_drop_request.rst`` and not proved. The open items
+of 1.2 below stand unchanged.
+
 Release 1.2
 -----------
 

@@ -43,6 +43,8 @@ Run                                   Stage reached       WNS (ps)   TNS (ps)   
 21 LLR clip ECO on run 21's base      SIGNOFF PASS, own   +5.6       0          +4.3       n/a      0       11,428 um2
 22 Base block, one clean make         SIGNOFF PASS, own   +6.6       0          +4.4       0        0       11,391 um2
 22 LLR clip block, same make          SIGNOFF PASS, own   +5.6       0          +4.3       n/a      0       11,428 um2
+23 Base block, new bench, clean make  SIGNOFF PASS, own   +6.6       0          +4.4       0        0       11,391 um2
+23 LLR clip block, same make          SIGNOFF PASS, own   +5.6       0          +4.3       n/a      0       11,428 um2
 ===================================== =================== ========== ========== ========== ======== ======= ================
 
 .. [1] Without wires, before placement.

@@ -37,18 +37,24 @@ late against `clk`. The LLR clip block is the base block with the
 database (`doc/eco_llr_clip.rst`). It is the block that integration
 receives.
 
-Both blocks are **signed off**. Run 22 is one `make signoff NUM_CORES=12`
-from a fresh clone at commit 607b655 with an empty build folder, nothing
-stopped or run by hand: 4 h 04 min to the end of both halves. The base
-block ends SIGNOFF PASS with 28 checks passed, the clip block
-(`signoff/moorhen_det_llr_clip.toml`, the same limits, a `[frozen]` table
-on the base block and goals on the ECO's size) with 29, both with the
-record compared, and every own script passes on both blocks. The
-netlists, DEF, SPEF and GDS (but for their dates) and both ECO change
-reports (but for their paths) came out equal to run 21's, which laid the
-blocks out first with the reset mends and wrote `runs/signoff.csv`. The static drop meets 3% only with the bump sites that
-the integration notes give for every instance (see Open). The runs are
-recorded in `runs/22_clean_signoff.rst` and `runs/21_reset_mends.rst`.
+Release 1.2.1 has the same two blocks; its bench adds a check that a drop
+ends its bank's load, and its specification says so.
+
+Both blocks are **signed off**. Run 23 is one `make signoff NUM_CORES=12`
+from a fresh clone at commit 76f443c, which has that bench, with an empty
+build folder and nothing stopped or run by hand: 4 h 47 min to the end of
+both halves. The base block ends SIGNOFF PASS with 28 checks passed, the
+clip block (`signoff/moorhen_det_llr_clip.toml`, the same limits, a
+`[frozen]` table on the base block and goals on the ECO's size) with 29,
+both with the record compared, and every own script passes on both blocks.
+Run 21 laid the blocks out first with the reset mends and wrote
+`runs/signoff.csv`; run 22 (commit 607b655) rebuilt them with equal
+netlists, DEF, SPEF and GDS but for their dates, and run 23's GDS have the
+same record counts and its clip block picture is byte for byte run 21's.
+The static drop meets 3% only with the bump sites that the integration
+notes give for every instance (see Open). The runs are recorded in
+`runs/23_drop_request.rst`, `runs/22_clean_signoff.rst` and
+`runs/21_reset_mends.rst`.
 
 The outline fixed at the RTL freeze is a die of 136.080 x 204.120 um
 (27,777 um2, aspect 1.5) and a core of 133.920 x 199.800 um.
@@ -58,9 +64,9 @@ Figures of the LLR clip block are from run 21 (sign-off with `--record` in
 own-checks` on the same block). Where the base block differs, its figure
 from the same run (sign-off in `build/signoff_full` at commit b2dfb81)
 follows in brackets. Run 22's `make signoff` at commit 607b655 rebuilt the
-same layouts (netlists, DEF, SPEF and GDS equal but for their dates), its
-`record` check found the recorded figures unchanged, and its own scripts
-all passed.
+same layouts (netlists, DEF, SPEF and GDS equal but for their dates), and
+in it and in run 23's at commit 76f443c the `record` check found the
+recorded figures unchanged and the own scripts all passed.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
@@ -155,9 +161,10 @@ all passed.
   gates and new registers listed. `make signoff-llr-clip` compares that
   list with the ECO's change report before the sign-off reads it.
 - `make signoff` signs off both blocks and runs every own script on each,
-  and fails unless both sign-off runs end SIGNOFF PASS. Run 22 ran it in one
-  piece from a clean checkout with an empty build folder: both SIGNOFF PASS,
-  every own script passing (`runs/22_clean_signoff.rst`).
+  and fails unless both sign-off runs end SIGNOFF PASS. Runs 22 and 23 ran
+  it in one piece from a clean checkout with an empty build folder: both
+  SIGNOFF PASS, every own script passing (`runs/22_clean_signoff.rst`,
+  `runs/23_drop_request.rst`).
 - Own scripts on both blocks in run 21: clock report, scan chain trace and
   shift simulation, Liberty views at SS, TT and FF with their check
   (`scan_en` included), the two-instance report, the scan port timing of
@@ -271,5 +278,6 @@ NUM_CORES=12`), synthesis took 4 minutes, global placement 9, global
 routing with its repair 29 and detailed routing 1 h 20 min (30 GB), and the
 ECO stage 15 minutes. The LLR clip ECO took 42 minutes at six threads,
 each sign-off 23 to 25 minutes at eight threads, and the own scripts about
-40 minutes on each block. Run 22, the whole `make signoff` from an empty
-build folder at the same setting, took 4 h 04 min.
+40 minutes on each block. The whole `make signoff` from an empty build
+folder at the same setting took 4 h 04 min in run 22 and 4 h 47 min in run
+23.
