@@ -262,8 +262,8 @@ the placed database; `signoff run signoff/moorhen_det.toml --only
 lock,design,bench,coverage,mutants`; the same checks of the LLR clip block
 on its patched sources (`make signoff-bench-llr-clip`); and the model and
 cone diff tests, the unit and smoke benches, the stage stamp test and the
-bank and reader proofs. A clean clone with an empty HOME took 10.3 minutes
-(618 s) at commit cd602ab.
+bank and reader proofs. A clean clone with an empty HOME took 13.0 minutes
+(777 s) at commit d42ffe7.
 
 `make signoff` is the whole run outside CI, for both blocks. It builds the
 base flow to GDS with its ECO and pin stages, then runs two halves side by
